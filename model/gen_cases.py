@@ -1447,6 +1447,25 @@ TABLE_BURST_STEPS = range(-12, 12)
 TABLE_BURST_WRITE = 511
 TABLE_BURST_READ = 510
 
+# Four table reads and then a likelihood write, one idle cycle between packets, need the queue held for 17
+# cycles, and the lookups last 16, so such a write by itself always finds room. The second round accepts each
+# event, and the release at the end of its record takes the decoder for three cycles just ahead of the next
+# event's burst. The burst opens with a slice write to an address without a register: a release that goes
+# out while that write is carried out, or as the first read ends, holds the read back by one or two cycles,
+# and the write then finds four accesses queued. TABLE_RELEASE_STEPS moves the accept, and with it the
+# release, one cycle at a time across those five cycles.
+TABLE_RELEASE_STEPS = range(-4, 4)
+TABLE_WRITE_ADDRESSES = range(48, 48 + len(TABLE_RELEASE_STEPS))
+TABLE_SPARE_ADDRESS = 120
+TABLE_ACCEPT_DELAY = 100
+
+# Cycles from an accept to the release of its record, with four stored parts and the link always ready
+TABLE_RECORD_CYCLES = 976
+
+
+def table_write_word(address):
+    return 0x5A00 + address
+
 
 def top_tables_stim(fit_entries, seed, first_event=600, gap=200):
     stim = TopStimulus()
@@ -1465,6 +1484,32 @@ def top_tables_stim(fit_entries, seed, first_event=600, gap=200):
         for _ in range(4):
             cycle = stim.read(cycle, tkp.TARGET_GEOMETRY, TABLE_BURST_READ) + 2
         stim.decision(stim.closes[number] + 120, number, False)
+
+    # Old words, each the complement of the word its burst writes
+    old_words = {address: table_write_word(address) ^ 0xFFFF for address in TABLE_WRITE_ADDRESSES}
+    write_tables(stim, stim.cursor, {}, old_words)
+
+    # The release of each record goes out nominally 12 cycles after the next event closes, 5 cycles before
+    # that event's lookups start
+    period = TABLE_ACCEPT_DELAY + TABLE_RECORD_CYCLES - 12
+    chain = len(TABLE_RELEASE_STEPS) + 1
+    for index in range(chain):
+        candidates = SHORT_FIT_EVENTS[index % len(SHORT_FIT_EVENTS)]
+        number = stim.event([short_fit_raw(candidates)] * 4, layer_gaps=stagger,
+                            gap_after=period - tkp.SAMPLE_WORDS - 4 * 3)
+        close = stim.closes[number]
+        # Burst, its first read ending 3 cycles before the lookups, and the read-back
+        if index > 0:
+            address = TABLE_WRITE_ADDRESSES[index - 1]
+            cycle = stim.write(close + 5, tkp.TARGET_ALL_SLICES, TABLE_SPARE_ADDRESS, 0) + 2
+            for _ in range(4):
+                cycle = stim.read(cycle, tkp.TARGET_GEOMETRY, TABLE_BURST_READ) + 2
+            stim.write(cycle, tkp.TARGET_LIKELIHOOD, address, table_write_word(address))
+            stim.read(close + 60, tkp.TARGET_LIKELIHOOD, address)
+        if index < chain - 1:
+            stim.decision(close + TABLE_ACCEPT_DELAY + TABLE_RELEASE_STEPS[index], number, True)
+        else:
+            stim.decision(close + TABLE_ACCEPT_DELAY, number, False)
 
     # A read of another register first, which must leave the count alone
     stim.idle(300)

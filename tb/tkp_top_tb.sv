@@ -157,10 +157,11 @@ module tkp_top_tb;
   int aborts_seen = 0;
   bit record_bad [0:255];
 
-  // Dropped table reads, in runs that provoke them
+  // Dropped table accesses, in runs that provoke them
   bit drops_run = 1'b0;
   int drops_pending = 0;
-  int drops_total = 0;
+  int read_drops_total = 0;
+  int write_drops_total = 0;
   logic [31:0] reply_header = '0;
 
   // Events as seen at the layer 0 sample port
@@ -259,9 +260,13 @@ module tkp_top_tb;
         report_figures();
       end
       if (drops_run) begin
-        $display("%0d table reads dropped", drops_total);
-        if (drops_total == 0) begin
+        $display("%0d table reads and %0d table writes dropped", read_drops_total, write_drops_total);
+        if (read_drops_total == 0) begin
           $display("BENCH FAIL: no table read was dropped, so the bursts no longer meet the matcher's lookups");
+          errors++;
+        end
+        if (write_drops_total == 0) begin
+          $display("BENCH FAIL: no table write was dropped, so no release holds a burst's first read back");
           errors++;
         end
       end
@@ -327,6 +332,10 @@ module tkp_top_tb;
     end
   endtask
 
+  function automatic logic [31:0] table_word_mask(input logic [3:0] target);
+    return (target == 4'd6) ? 32'h0000ffff : 32'hffffffff;
+  endfunction
+
   // Replies against replies.mem, where the link order is not fixed
   task automatic check_reply(input logic [32:0] word, input bit header);
     if (events_mode) begin
@@ -336,7 +345,7 @@ module tkp_top_tb;
                && replies_mem[reply_index + 1][27:24] inside {4'd5, 4'd6}) begin
           reply_index += 2;
           drops_pending++;
-          drops_total++;
+          read_drops_total++;
         end
         reply_header = word[31:0];
       end
@@ -348,6 +357,11 @@ module tkp_top_tb;
         drops_pending = 0;
       end else if (reply_index >= replies_count) begin
         fail($sformatf("extra reply word %h after all %0d expected", word, replies_count));
+      end else if (drops_run && !header && reply_header[27:24] inside {4'd5, 4'd6}
+                   && word == (replies_mem[reply_index + 1] ^ {1'b0, table_word_mask(reply_header[27:24])})) begin
+        // A table write that found the queue full left the old word, which these cases make its complement
+        drops_pending++;
+        write_drops_total++;
       end else if (word != replies_mem[reply_index + 1]) begin
         fail($sformatf("reply word %0d: expected %h got %h", reply_index, replies_mem[reply_index + 1], word));
       end
