@@ -260,7 +260,7 @@ flops through a balanced buffer tree and meet recovery, where 6.0 ns left too li
 Floorplan
 ---------
 
-The die is long and narrow, 7,301 um by 1,458 um (5.0:1), with the ADC block along the north
+The die is long and narrow, 7,630 um by 1,488 um (5.1:1), with the ADC block along the north
 edge and the serializer along the south. The four slices stand in one row, two on each side of the
 center strip, with plain channels of 20 um between slices 0 and 1 and between slices 2 and 3.
 A bus strip 80 um tall runs along the south edge under the slices and carries their buses to the
@@ -268,7 +268,7 @@ center on Metal3 and Metal5, with repeaters, the reset distribution registers an
 only. A band 30 um tall along the north edge holds the top-level buffer of each sample port,
 right above the slice pin that it drives, and a spare cluster above each slice.
 
-A slice is 1,600 um by 1,338 um. Event buffer 0 sits in the north-west corner in R0 with its
+A slice is 1,632 um by 1,368 um. Event buffer 0 sits in the north-west corner in R0 with its
 pins on its south edge, and event buffer 1 in the south-west corner in MX with its pins on its
 north edge. The two pin edges face a middle band about 460 um tall, which holds the fit entries
 and the buffer control. The input lane sits in the north-east under the sample pins, and the
@@ -284,7 +284,10 @@ At 52% that needed 1.58 mm² outside the SRAMs and their 25 um keep-outs, so the
 grew to 1,530 um by 1,281 um. Routed at that size (run R4), the clock tree, the repair and hold
 buffers and the spares had brought the cells to 896,400 um², 57.5% of the free core. Another
 4.6% in each direction gives 1.74 mm² outside the SRAMs and keep-outs, about 51.5% for the same
-cells, with the plan's proportions and the die still about 5:1.
+cells, with the plan's proportions and the die still about 5:1. Routed at that size (run R6) the
+cells came to 953,300 um², 54.8%, because the tree, the repairs and the hold buffers grew with the
+slice. Another 67 sites in width and 8 rows in height (32 um and 30 um) give 1.83 mm² outside the
+SRAMs and keep-outs, 52.1% for the same cells.
 
 The outline is fixed at RTL freeze. Sizes are in um, with the origin at the die's lower-left
 corner; the core is on the placement grid (0.48 um sites, 3.78 um rows).
@@ -292,14 +295,16 @@ corner; the core is on the placement grid (0.48 um sites, 3.78 um rows).
 =========  ======================  ========================================  ===========
 Level      Die                     Core                                      Core margin
 =========  ======================  ========================================  ===========
-tkp_slice  1,600.32 x 1,338.12     (4.80, 4.80) to (1,595.52, 1,333.32)      4.80
-tkp_top    7,301.28 x 1,458.12     (5.00, 5.00) to (7,296.28, 1,453.12)      5.00
+tkp_slice  1,632.48 x 1,368.36     (4.80, 7.56) to (1,627.68, 1,360.80)      4.80
+tkp_top    7,629.92 x 1,488.36     (5.28, 7.56) to (7,624.80, 1,481.76)      5.00
 =========  ======================  ========================================  ===========
 
 The top's width is two edges of 5 um, four slices, two channels of 20 um and the center strip of
-850 um. Its height is two edges, the north band of 30 um, a slice and the bus strip of 80 um.
+1,050 um. Its height is two edges, the north band of 30 um, a slice and the bus strip of 80 um.
 
-The center strip is about 850 um wide. The geometry and likelihood tables sit in its northern
+The center strip is 1,050 um wide. The plan's 850 um held the top's cells at 59% of the strip's
+free area and up to 90% in places, and global routing could clear its overflow only with long
+detours (run R9). At 1,050 um they take about 45%. The geometry and likelihood tables sit in its northern
 half with their pins facing the matcher, the configuration decoder and readout merger in its
 southern half next to the south ports, and the link-domain logic at the south edge beside the
 ``ro_`` pins.

@@ -1,4 +1,5 @@
 # Stages after placement: clock tree, spares, routing, fill, final files and views
+# A level's own steps for a stage stand in flow/scripts/STAGE_LEVEL.tcl, which the stage sources.
 
 KLAYOUT := klayout -zz -nc
 
@@ -8,16 +9,16 @@ ROUTED ?= 6_2_drt.odb
 
 REPAIR_SCRIPTS := flow/scripts/corner_rc.tcl flow/scripts/slack.tcl flow/scripts/rebuffer_chains.tcl
 
-$(BUILD)/%/5_1_cts.odb: $(BUILD)/%/4_place.odb flow/scripts/cts.tcl $(REPAIR_SCRIPTS)
+$(BUILD)/%/5_1_cts.odb: $(BUILD)/%/4_place.odb flow/scripts/cts.tcl $(REPAIR_SCRIPTS) $$(wildcard flow/scripts/cts_$$*.tcl)
 	$(call stage,5_1_cts,env STAGE_INPUT=4_place.odb $(OPENROAD) flow/scripts/cts.tcl)
 
 $(BUILD)/%/5_2_spares.odb: $(BUILD)/%/5_1_cts.odb flow/scripts/spares.tcl
 	$(call stage,5_2_spares,env STAGE_INPUT=5_1_cts.odb $(OPENROAD) flow/scripts/spares.tcl)
 
-$(BUILD)/%/6_1_grt.odb: $(BUILD)/%/5_2_spares.odb flow/scripts/grt.tcl $(REPAIR_SCRIPTS)
+$(BUILD)/%/6_1_grt.odb: $(BUILD)/%/5_2_spares.odb flow/scripts/grt.tcl $(REPAIR_SCRIPTS) $$(wildcard flow/scripts/grt_$$*.tcl)
 	$(call stage,6_1_grt,env STAGE_INPUT=5_2_spares.odb $(OPENROAD) flow/scripts/grt.tcl)
 
-$(BUILD)/%/6_2_drt.odb: $(BUILD)/%/6_1_grt.odb flow/scripts/drt.tcl flow/scripts/markers.tcl
+$(BUILD)/%/6_2_drt.odb: $(BUILD)/%/6_1_grt.odb flow/scripts/drt.tcl flow/scripts/markers.tcl $$(wildcard flow/scripts/drt_$$*.tcl)
 	$(call stage,6_2_drt,env STAGE_INPUT=6_1_grt.odb $(OPENROAD) flow/scripts/drt.tcl)
 
 $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_drt.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/markers.tcl $(REPAIR_SCRIPTS)

@@ -11,6 +11,10 @@ report_slack 4_place
 # The kit's fanout limit of 8 holds on clock nets too: leaves take eight sinks at most, and the
 # trunk gets a buffer every 200 um. The macros' own insertion delay (a slice's Liberty view) counts.
 repair_clock_inverters
+set after_tree {}
+if {[file exists flow/scripts/cts_$::env(DESIGN).tcl]} {
+  source flow/scripts/cts_$::env(DESIGN).tcl
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -repair_clock_nets
@@ -47,6 +51,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   puts "clock nets split in pass $pass: [llength $wide]"
 }
+eval $after_tree
 detailed_placement
 
 # Port budgets count from the tree's mean arrival once it is built, so the SDC is read again

@@ -6,6 +6,9 @@ set reports $::env(LEVEL_DIR)/reports
 
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
 set route_args [list -or_seed 42 -droute_end_iter 64 -verbose 1]
+if {[file exists flow/scripts/drt_$::env(DESIGN).tcl]} {
+  source flow/scripts/drt_$::env(DESIGN).tcl
+}
 detailed_route -output_drc $reports/6_2_drt_drc.rpt -drc_report_iter_step 10 {*}$route_args
 
 # Antennas that the router's own wiring made

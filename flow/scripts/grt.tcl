@@ -78,20 +78,16 @@ if {$diodes} {
 }
 
 # Global routing
-# Tracks lie on the cells' grid (floorplan). Reduced capacity on Metal2 and Metal3 keeps the
-# detailed router out of the crowded lower layers.
+# Tracks lie on the cells' grid (floorplan). Reduced capacity on the lower layers keeps the detailed
+# router out of crowded Metal2 and Metal3 (GRT_ADJUSTMENTS, by level).
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
-# The top needs more of every layer: with a slice's reductions cells at its bus corner and beside
-# the likelihood table stayed over capacity after 50 rounds (run R8).
-if {[llength $::env(BLOCKS)]} {
-  lassign {0.5 0.35 0.05} lower middle upper
-} else {
-  lassign {0.65 0.5 0.15} lower middle upper
+foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
 }
-set_global_routing_layer_adjustment Metal2 $lower
-set_global_routing_layer_adjustment Metal3 $middle
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $upper
 pin_access
+if {[file exists flow/scripts/grt_$::env(DESIGN).tcl]} {
+  source flow/scripts/grt_$::env(DESIGN).tcl
+}
 global_route -congestion_iterations 50 -congestion_report_file $::env(LEVEL_DIR)/reports/6_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -13,3 +13,14 @@ foreach bterm [$block getBTerms] {
   }
   place_inst -name [$buffer getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $band_y]] -status PLACED
 }
+
+# Long wires
+# Nets from the center strip to the slices and their reset registers run up to 3.6 mm along the bus
+# strip. repair_design leaves a wire unbuffered as long as its slew and load pass at the estimate,
+# and the shared scan_en and test_mode nets are held constant in the SDC, so the 3 mm branches to
+# the outer slices kept a single sg13g2_buf_2 at 3.6 ns of slew (run R9). Every wire over 1 mm gets
+# repeaters here, with those two ports free.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+repair_design -max_wire_length 1000
+set_case_analysis 0 $held
