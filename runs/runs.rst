@@ -169,3 +169,33 @@ standard-cell area without fill and decap.
      - 23
      - --
      - --
+   * - `R9 <r09_top_center_strip.rst>`_
+     - tkp_top
+     - f79f20b
+     - global route of the R8 placement, before repair
+     - -35.1 (global route)
+     - -5,190 (global route)
+     - -4.62 (slow, global route)
+     - 0 after 48 extra rounds (4.8 m of wire)
+     - --
+     - 604,712
+   * - `R9 <r09_top_center_strip.rst>`_
+     - tkp_top
+     - f79f20b
+     - global route, 1,050 um strip, old slice (trial)
+     - -0.06 (placed), -0.03 (tree), -0.04 (global route)
+     - -0.08 (global route)
+     - +0.100 (fast, global route)
+     - 0
+     - --
+     - --
+   * - `R9 <r09_top_center_strip.rst>`_
+     - tkp_slice
+     - 6c91c91 (slice RTL)
+     - filled database and GDS, 1,632 x 1,368 um
+     - +0.226
+     - 0.00
+     - +0.007 (fast)
+     - 0
+     - 0 (router)
+     - 950,312 (51.9% by the specification's definition)

@@ -10,7 +10,7 @@ readout link on its own clock.
 
 ![routed tkp_slice](runs/img/tkp_slice_routed.png)
 
-The routed slice of run R6 (event buffers in the west, logic in the east).
+The routed slice of run R9 (event buffers in the west, logic in the east).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review table in
@@ -41,20 +41,20 @@ unchanged at the head; top bench figures from commit f79f20b.
 | Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs) | met |
 | Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.173 ns, hold +0.011 ns (fast); sign-off slack 42 of 42 | [R6](runs/r06_slice_grown_outline.rst), [R8](runs/r08_slice_signoff.rst) | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.226 ns, hold +0.007 ns (fast); sign-off slack 42 of 42 | [R9](runs/r09_top_center_strip.rst), sign-off slack | met |
 | Setup at placement, top | WNS no worse than -0.42 ns | -0.02 ns | [R8](runs/r08_slice_signoff.rst), third placement | met |
 | Setup and hold after routing, top | no negative slack | -0.78 ns after the clock tree; -35 ns at global routing before repair; not routed | [R7](runs/r07_top_placement_trials.rst), R8 | open |
-| Slice utilization (specification's definition) | 52% within two points | 54.8% routed (47.8% placed) | R6, check-layout | open |
+| Slice utilization (specification's definition) | 52% within two points | 51.9% routed | [R9](runs/r09_top_center_strip.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
 | Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
 | Static IR drop, top | 1.0% | not run | | open |
-| Decap | at least 5% of cell area | slice 5.48%; top not routed | R6, check-layout | open at the top |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.67%, farthest cell 95.1 um; top not routed | R6, check-layout | open at the top |
+| Decap | at least 5% of cell area | slice 5.47%; top not routed | R9, check-layout | open at the top |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest cell 106.8 um; top not routed | R9, check-layout | open at the top |
 | Metal and front-end fill, density | the kit's density rules | slice: every rule but TopMetal2 (TM2.c) | R8, sign-off drc | open |
 | DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R8 | open (pending) |
 | Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 25 of 30, 19 of 20 | CI | open, pending |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
 | Scan shift through every chain | every chain | all 24 chains pass: the slice's final netlist of R6 and the top's placed netlist of R8 | check-scan | met on the slice, open at the routed top |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | check-reset | met |
