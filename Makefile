@@ -49,3 +49,8 @@ signoff:
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
+# -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10)
+$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_3_eco.odb
+$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_3_eco.odb

@@ -34,8 +34,9 @@ requirements added rows DR13 to DR16.
      - rst_n is synchronized once at the top and reaches every slice through one register stage
        of equal depth; inside the slice it is timed for recovery and removal; test_mode bypasses
        both.
-     - top bench run ``resets`` (release in every phase against an event's first sample); the
-       routed timing run for recovery and removal at the slice pins (not run yet)
+     - top bench run ``resets`` (release in every phase against an event's first sample), also
+       on the routed top's netlist; the routed top's timing at each slice's rst_n pin, setup
+       6.10 ns and hold 0.118 ns of slack at worst (run R10)
    * - DR3
      - Pads 6 and 7 both clip at 1023. With "greater or equal" on both sides both are hits in
        one cycle, and with "strictly greater" a clipped track has none.
@@ -68,7 +69,7 @@ requirements added rows DR13 to DR16.
      - A reset of either domain drops the rest of the record under way, and the first word on
        the link after it is an abort word.
      - top bench run ``resets`` (each domain alone in mid-record, and an access in the first
-       cycle after each reset)
+       cycle after each reset), on RTL and on the routed top's netlist (run R10)
    * - DR8
      - rst_n is released after the second byte of a six-byte table write, and the decoder takes
        the third byte as a header.
@@ -95,8 +96,9 @@ requirements added rows DR13 to DR16.
        ports, so each bit would arrive at the slice pin at about 4.6 ns against 3.7 ns.
      - medium
      - A 30 um band along the north edge holds each sample port's buffer above its slice pin.
-     - floorplan check on the placed top (buffer within 50 um of its port); sample port paths
-       in the timing run
+     - floorplan check on the placed and the routed top (every buffer within 13.1 um of its
+       port, limit 50 um); the sample port paths on the routed top, setup 1.89 ns and hold
+       0.306 ns of slack at worst (run R10)
    * - DR12
      - The sign-off command's utilisation_pct counts SRAMs and cells over the core, so 52% by
        that figure needs a larger slice.

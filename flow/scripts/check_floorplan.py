@@ -184,7 +184,9 @@ judge("pin layers", not high, f"signal pins above {wanted}: {len(high)}")
 
 # Scan chains
 judge("chain settings", os.environ["SCAN_CHAINS"] == CHAINS[LEVEL], f"{os.environ['SCAN_CHAINS']} (wanted {CHAINS[LEVEL]})")
-flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")]
+# Spare flops stand outside the chains, inputs tied, for metal-only fixes
+flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")
+         and not inst.getName().startswith("spare_")]
 plain = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_dfrbp")]
 judge("scan flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} plain flops")
 enable = block.findBTerm("scan_en").getNet()

@@ -56,6 +56,32 @@ foreach fill [$block getFills] {
 }
 puts "metal fill: [llength [$block getFills]] shapes, $second_pass from the second pass, $dropped dropped on layers without wiring"
 
+# A hardened block fills its own outline, margins included, on every layer that its abstract
+# obstructs, so the level above keeps its fill 1 um clear of the block there
+set clearance [ord::microns_to_dbu 1.0]
+set cleared 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13* [$master getName]]} continue
+  set owned {}
+  foreach obstruction [$master getObstructions] {
+    dict set owned [[$obstruction getTechLayer] getName] 1
+  }
+  set box [$inst getBBox]
+  foreach fill [$block getFills] {
+    if {![dict exists $owned [[$fill getTechLayer] getName]]} continue
+    set rect [$fill getRect]
+    if {[$rect xMin] < [$box xMax] + $clearance && [$rect xMax] > [$box xMin] - $clearance
+        && [$rect yMin] < [$box yMax] + $clearance && [$rect yMax] > [$box yMin] - $clearance} {
+      odb::dbFill_destroy $fill
+      incr cleared
+    }
+  }
+}
+if {$cleared} {
+  puts "metal fill: $cleared shapes removed from the outlines of hardened blocks"
+}
+
 # Fill per layer
 set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy]}]

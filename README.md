@@ -19,19 +19,20 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-The design is **not signed off**. The slice is routed, filled and streamed to GDS on its fixed
-outline, and its full `signoff run` passes every check but one density rule of the kit
-(TopMetal2, which belongs to the top's straps). The top is placed and has its clock tree on the
-re-timed matcher, but it is not routed: with more routing capacity its global route has no
-overflow, yet its slack before repair reads -35 ns (run R8), so every layout, timing and deck
-check of the top is still open. `signoff/pending` lists each known miss with its figure.
+The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size
+on the outlines in the specification (section Floorplan). The slice's full `signoff run` passes
+every check but one density rule of the kit (TopMetal2, which belongs to the top's straps), and
+its utilization is 51.9% (run R9). The top routes with no router violation and no antenna
+violation on its wider center strip, and its first full `signoff run` (run R10) measured every
+check: setup, hold, a few load and clock-slew limits and the top's spare reach miss, as listed
+below and in `signoff/pending`. An ECO round on the extracted wiring was under way when these
+figures were written; R10 says what it reached.
 
-RTL freeze is not declared: the top's matcher was re-timed in commit f79f20b and has not been
-routed since. The outline of each level is fixed in the specification (section Floorplan); the
-slice misses its utilization target on that outline by 0.8 points.
+RTL freeze is not declared: the top's timing misses are not closed yet. The outline of each
+level is fixed in the specification.
 
-Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91, which is
-unchanged at the head; top bench figures from commit f79f20b.
+Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91 and top
+figures from the RTL of commit f79f20b, both unchanged at the head.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
