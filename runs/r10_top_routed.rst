@@ -42,5 +42,94 @@ After extraction the slow corner read -0.88 ns of setup where global routing had
      8    0.089    0.564    0.639    6.786 ^ fanout21428/X (sg13g2_buf_1)
      5    0.091    0.577    0.676   10.071 ^ fanout20862/X (sg13g2_buf_1)
 
+Sign-off of the routed top
+--------------------------
+
+The sign-off command ran in full on this database (a copy of the build, commit 7e70ea3's flow,
+`signoff run signoff/tkp_top.toml -j 4`). Every check that had finished when this record was
+written:
+
+.. code-block:: none
+
+   PASS  design, size, structure, placement, antenna, equiv, crossings (8 of 8), parasitics,
+         corners, grid, bench, constrained, exceptions, sdc, coverage, routing, power (4 of 4),
+         macros (15 of 15), gatesim (16 of 16), rtl
+   FAIL  electrical   13 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 3 pins over; worst
+              u_matcher.u_likelihood_table.u_macro/B_DOUT[10] 85.3 fF (at most 64),
+              u_matcher.present[13]$_DFF_PN0_/Q 311.1 fF (at most 300)
+   FAIL  slack        29 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.88133 ns, 195 of 8431 endpoints miss, by 51.81 ns in all
+         fail hold/func/slow_1p08V_125C: -0.19329 ns, to u_matcher.u_group_finder.ranked[81]/SCD
+         fail output_hold/shift/slow_1p08V_125C: -0.16046 ns, u_slice3/scan_out[1] to scan_out[13]
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 203.14 ps (at most 150),
+              u_reset_distribution.g_distribution[0].stage$_DFF_PN0_/CLK; 2 of 4250 pins over
+
+The gate-level runs include ``resets`` on the routed netlist, so DR2's release in every phase and
+DR7's reset of each domain in mid-record pass there. At each slice's rst_n pin the distribution
+register's path has 6.10 ns of setup slack (slow) and 0.118 ns of hold slack (fast) at worst, and
+the sample port paths 1.89 ns and 0.306 ns (DR2 and DR11). The floorplan check on the routed top
+finds every sample buffer within 13.1 um of its port.
+
+The clock-slew miss comes from hanging the slice reset registers on their slices' branches: the
+branch to slice 0 is a long net, and a buffer of their own at each register is the fix. The
+output hold miss in shift mode is on scan_out ports behind the slices, which the flow's repairs
+do not see since they run in the functional mode.
+
+The project's own checks on the same database:
+
+.. code-block:: none
+
+   check-scan: PASS                         (20 chains, the top's final netlist with the slices')
+   CHECK layout_tkp_top_decap_share_pct 5.43 >=5 PASS
+   CHECK layout_tkp_top_spare_share_pct 2.21 >=1.5 PASS
+   CHECK layout_tkp_top_spare_distance_um 329.52 <=200 FAIL
+   CHECK antenna_tkp_top_markers_failing 8 0 FAIL
+   CHECK antenna_tkp_top_worst_metal_ratio 235.5 <=220 FAIL
+   CHECK flat_func_slow_setup_wns -0.881 >=0 FAIL
+   CHECK flat_shift_slow_hold_wns -0.417 >=0 FAIL
+
+The farthest cell from a spare is a hold buffer that global routing's repair put in the bus strip
+under slice 0, where no logic stood when the spares were placed. The strict antenna deck finds two
+gates at (349.0, 1192.6) and (349.0, 1194.6) um, inside slice 0 just below event buffer 0's pins,
+at a ratio of 236 from Metal4 up; the same place in the other three slices is clean, and the
+cause is not found yet. Flat timing agrees with the top's own figure for setup; its worst shift
+hold (-0.417 ns, scan_in[16] into the decoder) comes from the port budgets, which follow the mean
+arrival of every register, the slices' included, once the slices are netlists.
+
+ECO round
+---------
+
 The ECO stage (flow/scripts/eco.tcl) repairs on the extracted wiring and routes the level again;
-the top now takes it before fill (Makefile).
+the top now takes it before fill (Makefile). Its repair brought its own estimate to +0.021 ns of
+setup and +0.045 ns of hold, and the new routing had no violation and no antenna violation. After
+extraction of the new wiring, hold in the functional mode is met and setup is worse at the worst
+endpoint but better in total:
+
+.. code-block:: none
+
+   setup: worst -1.080 ns, total negative -27.093 ns               (func, slow)
+   hold: worst 0.106 ns, total negative 0.000 ns                   (func, slow)
+   hold: worst 0.013 ns, total negative 0.000 ns                   (func, fast)
+   hold: worst -0.214 ns, total negative -0.457 ns                 (shift, slow)
+     9    0.289    1.477    1.290    9.639 v fanout26749/X (sg13g2_buf_1)
+
+A size-1 fanout buffer that the round itself inserted drives 0.29 pF in the new wiring. Because
+the round lays every wire again, its repair works on wiring that it then replaces, so it does not
+converge on the group finder's check_index to in_window paths (13 to 20 cell levels). Those paths
+missed by 0.55 to 1.1 ns in every routed trial, and they are the top's remaining setup miss.
+
+=====================  ===================  ===================
+Slow corner            Routed (R10)         After the ECO round
+=====================  ===================  ===================
+setup WNS / TNS (ns)   -0.881 / -51.81      -1.080 / -27.09
+hold WNS, func (ns)    -0.193               +0.106
+hold WNS, shift (ns)   -0.193               -0.214
+router violations      0                    0
+antenna (router)       0                    0
+=====================  ===================  ===================
+
+Not done: the sign-off command's DRC, LVS, IR and mutants on the top were still running when this
+record was written, and the ECO database has had only the timing, electrical, clock, routing,
+antenna, placement, corner and parasitics checks (below, where finished).

@@ -199,3 +199,23 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router)
      - 950,312 (51.9% by the specification's definition)
+   * - `R10 <r10_top_routed.rst>`_
+     - tkp_top
+     - f79f20b
+     - filled database and GDS, 7,630 x 1,488 um; full sign-off run
+     - -0.881
+     - -51.81
+     - -0.193 (slow); -0.114 (fast)
+     - 0
+     - 0 (router)
+     - 630,914
+   * - `R10 <r10_top_routed.rst>`_
+     - tkp_top
+     - f79f20b
+     - ECO round, filled database and GDS
+     - -1.080
+     - -27.09
+     - +0.013 (fast, func); -0.214 (slow, shift)
+     - 0
+     - 0 (router)
+     - --

@@ -12,6 +12,11 @@ readout link on its own clock.
 
 The routed slice of run R9 (event buffers in the west, logic in the east).
 
+![routed tkp_top](runs/img/tkp_top_routed.png)
+
+The routed top of run R10 after its ECO round: four slices in a row, the center strip with the
+geometry table at the north edge and the likelihood table in its middle.
+
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for the chip team in
@@ -23,10 +28,11 @@ The design is **not signed off**. Both levels are routed, filled and streamed to
 on the outlines in the specification (section Floorplan). The slice's full `signoff run` passes
 every check but one density rule of the kit (TopMetal2, which belongs to the top's straps), and
 its utilization is 51.9% (run R9). The top routes with no router violation and no antenna
-violation on its wider center strip, and its first full `signoff run` (run R10) measured every
-check: setup, hold, a few load and clock-slew limits and the top's spare reach miss, as listed
-below and in `signoff/pending`. An ECO round on the extracted wiring was under way when these
-figures were written; R10 says what it reached.
+violation on its wider center strip, and its first full `signoff run` (run R10) passed 21 checks
+and failed slack, electrical and clocks; its DRC, LVS, IR and mutant checks had not finished
+when this was written. An ECO round on the extracted wiring met hold in the functional mode but
+left setup at -1.08 ns in the matcher's group finder, which is the top's main open item.
+`signoff/pending` lists each known miss with its figure.
 
 RTL freeze is not declared: the top's timing misses are not closed yet. The outline of each
 level is fixed in the specification.
@@ -43,23 +49,25 @@ figures from the RTL of commit f79f20b, both unchanged at the head.
 | Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
 | Setup and hold, slice, every mode and corner | no negative slack | setup +0.226 ns, hold +0.007 ns (fast); sign-off slack 42 of 42 | [R9](runs/r09_top_center_strip.rst), sign-off slack | met |
-| Setup at placement, top | WNS no worse than -0.42 ns | -0.02 ns | [R8](runs/r08_slice_signoff.rst), third placement | met |
-| Setup and hold after routing, top | no negative slack | -0.78 ns after the clock tree; -35 ns at global routing before repair; not routed | [R7](runs/r07_top_placement_trials.rst), R8 | open |
+| Setup at placement, top | WNS no worse than -0.42 ns | -0.03 ns | R10 | met |
+| Setup and hold after routing, top | no negative slack | routed: setup -0.881 ns, hold -0.193 ns; after the ECO round: setup -1.080 ns (total -27.1 ns), hold met in the functional mode, -0.214 ns in shift | [R10](runs/r10_top_routed.rst), sign-off slack | open (pending) |
 | Slice utilization (specification's definition) | 52% within two points | 51.9% routed | [R9](runs/r09_top_center_strip.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
+| Antenna, top | zero | 0 by the sign-off command and the router; strict deck: 2 gates at a ratio of 236 (limit 220) inside slice 0 | R10, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
-| Static IR drop, top | 1.0% | not run | | open |
-| Decap | at least 5% of cell area | slice 5.47%; top not routed | R9, check-layout | open at the top |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest cell 106.8 um; top not routed | R9, check-layout | open at the top |
-| Metal and front-end fill, density | the kit's density rules | slice: every rule but TopMetal2 (TM2.c) | R8, sign-off drc | open |
-| DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R8 | open (pending) |
+| Static IR drop, top | 1.0% | not finished when this was written | R10 | open |
+| Decap | at least 5% of cell area | slice 5.47%, top 5.42% | R9, R10, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.20%, farthest 329.5 um (a hold buffer in the bus strip) | R9, R10, check-layout | open at the top (pending) |
+| Metal and front-end fill, density | the kit's density rules | slice: every rule but TopMetal2 (TM2.c); top: DRC not finished | R9, R10, sign-off drc | open |
+| DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R9, sign-off | open (pending) |
+| DRC and LVS, top | no violation | not finished when this was written | R10 | open |
 | Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
-| Scan shift through every chain | every chain | all 24 chains pass: the slice's final netlist of R6 and the top's placed netlist of R8 | check-scan | met on the slice, open at the routed top |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's with its slices (20 chains, R10) | check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | check-reset | met |
-| Flat timing across the hierarchy | no negative slack | not run: the top is not routed | check-flat | open |
+| Flat timing across the hierarchy | no negative slack | setup -0.881 ns (func, slow), hold -0.417 ns (shift, slow), on the routed top before its ECO round | R10, check-flat | open (pending) |
 
 ## Layout of the repository
 
