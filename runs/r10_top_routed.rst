@@ -130,6 +130,24 @@ router violations      0                    0
 antenna (router)       0                    0
 =====================  ===================  ===================
 
-Not done: the sign-off command's DRC, LVS, IR and mutants on the top were still running when this
-record was written, and the ECO database has had only the timing, electrical, clock, routing,
-antenna, placement, corner and parasitics checks (below, where finished).
+The ECO database then had the timing, electrical, clock, routing, antenna, placement, corner and
+parasitics checks, and a run with --record over design, bench, size, placement, routing, slack,
+clocks, power, IR, exceptions, constraints and SDC, which wrote the top's figures to
+runs/signoff.csv:
+
+.. code-block:: none
+
+   FAIL  electrical   15 of 19 items passed   (worst 322.4 fF against 300 fF; 65.7 fF against 64 fF)
+   FAIL  slack        32 of 39 items passed   (setup -1.080 ns; shift output hold -0.214 ns)
+   FAIL  clocks       14 of 16 items passed   (200.4 ps against 150 ps at two reset registers)
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   Total power      : 2.50e-01 W
+   Percentage drop  : 0.07 %                  (VDD)
+   Percentage drop  : 0.10 %                  (VSS)
+
+The drop is taken with the supply at five taps on each of the 37 TopMetal2 straps of a net.
+
+Not done: the sign-off command's DRC, LVS and mutants on the top were still running when this
+record was written (the main DRC deck was still deriving its layers after an hour on the whole
+chip), so the top has no complete sign-off verdict yet.

@@ -29,8 +29,8 @@ on the outlines in the specification (section Floorplan). The slice's full `sign
 every check but one density rule of the kit (TopMetal2, which belongs to the top's straps), and
 its utilization is 51.9% (run R9). The top routes with no router violation and no antenna
 violation on its wider center strip, and its first full `signoff run` (run R10) passed 21 checks
-and failed slack, electrical and clocks; its DRC, LVS, IR and mutant checks had not finished
-when this was written. An ECO round on the extracted wiring met hold in the functional mode but
+and failed slack, electrical and clocks; its DRC, LVS and mutant checks had not finished when
+this was written. Power (250.4 mW) and static IR drop (0.10%) pass on the ECO database. An ECO round on the extracted wiring met hold in the functional mode but
 left setup at -1.08 ns in the matcher's group finder, which is the top's main open item.
 `signoff/pending` lists each known miss with its figure.
 
@@ -56,7 +56,7 @@ figures from the RTL of commit f79f20b, both unchanged at the head.
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
 | Antenna, top | zero | 0 by the sign-off command and the router; strict deck: 2 gates at a ratio of 236 (limit 220) inside slice 0 | R10, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
-| Static IR drop, top | 1.0% | not finished when this was written | R10 | open |
+| Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.42% | R9, R10, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.20%, farthest 329.5 um (a hold buffer in the bus strip) | R9, R10, check-layout | open at the top (pending) |
 | Metal and front-end fill, density | the kit's density rules | slice: every rule but TopMetal2 (TM2.c); top: DRC not finished | R9, R10, sign-off drc | open |
