@@ -1,7 +1,8 @@
 // Groups in a window, the best group and the trigger word.
 // We keep the window relation as a matrix, in_window[a][b] = (0 <= P_b - P_a <= 8*window), and fill it in
 // the cycle after a projection arrives, comparing it with every stored projection and with the other one of
-// its cycle. After start the groups are formed in two halves of eight on consecutive cycles, and each half
+// its cycle. The slot index is decoded to one-hot ahead of the check register, because each decoded bit
+// selects a whole row and column of the matrix. After start the groups are formed in two halves of eight on consecutive cycles, and each half
 // passes through members, sum, pairwise compares and a one-hot pick. The best group is the valid one with
 // the largest sum, and ties go to the lower index of a.
 module tkp_group_finder (
@@ -80,7 +81,6 @@ module tkp_group_finder (
 
   // Check stage, stored projections, likelihoods and the window matrix
   logic [1:0]         check_valid;
-  logic [1:0][3:0]    check_index;
   logic [1:0][16:0]   check_projection;
   logic [1:0][15:0]   check_likelihood;
   reference_t [1:0]   check_reference;
@@ -132,16 +132,16 @@ module tkp_group_finder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 2'd0;
-      check_index <= '0;
+      check_onehot <= '0;
       check_projection <= '0;
       check_likelihood <= '0;
       check_reference <= '0;
     end else begin
       check_valid <= entry_valid;
-      check_index <= entry_index;
       check_projection <= entry_projection;
       check_likelihood <= entry_likelihood;
       for (int port = 0; port < 2; port++) begin
+        check_onehot[port] <= entry_valid[port] ? (16'd1 << entry_index[port]) : 16'd0;
         check_reference[port] <= reference(entry_projection[port], span);
       end
     end
@@ -154,7 +154,6 @@ module tkp_group_finder (
     logic [1:0] check;
 
     for (int port = 0; port < 2; port++) begin
-      check_onehot[port] = check_valid[port] ? (16'd1 << check_index[port]) : 16'd0;
       for (int slot = 0; slot < 16; slot++) begin
         check = window_check(projection[slot], check_reference[port]);
         row_next[port][slot] = check[1] && present[slot];
@@ -164,11 +163,13 @@ module tkp_group_finder (
 
     // The pair of one cycle: in_window[index 0][index 1] and in_window[index 1][index 0]
     pair_check = window_check(check_projection[1], check_reference[0]);
-    if (check_valid[1]) begin
-      row_next[0][check_index[1]] = pair_check[1];
-    end
-    if (check_valid[0]) begin
-      row_next[1][check_index[0]] = pair_check[0];
+    for (int slot = 0; slot < 16; slot++) begin
+      if (check_onehot[1][slot]) begin
+        row_next[0][slot] = pair_check[1];
+      end
+      if (check_onehot[0][slot]) begin
+        row_next[1][slot] = pair_check[0];
+      end
     end
   end
 
@@ -178,9 +179,11 @@ module tkp_group_finder (
       likelihood <= '0;
     end else begin
       for (int port = 0; port < 2; port++) begin
-        if (check_valid[port]) begin
-          projection[check_index[port]] <= check_projection[port];
-          likelihood[check_index[port]] <= check_likelihood[port];
+        for (int slot = 0; slot < 16; slot++) begin
+          if (check_onehot[port][slot]) begin
+            projection[slot] <= check_projection[port];
+            likelihood[slot] <= check_likelihood[port];
+          end
         end
       end
     end
