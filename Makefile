@@ -40,7 +40,7 @@ ci: model-test
 # checks. Every check runs even when an earlier one fails, so that each miss is measured; the
 # target fails if any of them did.
 signoff:
-	$(MAKE) final-tkp_slice views-final-tkp_slice
+	$(MAKE) final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
 	$(MAKE) final-tkp_top
 	status=0; \
 	signoff run signoff/tkp_slice.toml -j 4 || status=1; \
@@ -54,3 +54,7 @@ signoff:
 # -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10)
 $(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_3_eco.odb
 $(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_3_eco.odb
+
+# The slice's SPICE netlist, against which LVS of the top compares each slice
+$(BUILD)/tkp_slice/6_final.cdl: $(BUILD)/tkp_slice/6_final.odb flow/scripts/cdl.tcl
+	$(call stage,8_cdl,$(OPENROAD) flow/scripts/cdl.tcl)

@@ -202,8 +202,11 @@ by case analysis, and ``shift`` holds both at 1. The slice has clk only.
 at the top by a two-stage synchronizer in its own domain. The core reset then reaches each
 slice's rst_n pin, and the top's own core logic, through one register stage of equal depth, so
 all four slices and the top leave reset on the same clock edge and see the same first sample.
-Inside a slice rst_n is a timed input, checked for recovery and removal. test_mode bypasses the
-synchronizers and the distribution registers so that the tester controls reset.
+Inside a slice rst_n is a timed input, checked for recovery and removal. Each slice's
+distribution register takes its clock from the branch of the tree that feeds its own slice,
+through a clock buffer of its own, so that it launches the slice's reset with the slice's clock.
+test_mode bypasses the synchronizers and the distribution registers so that the tester controls
+reset.
 
 The only crossings are in the readout path: a 16-entry asynchronous FIFO with Gray pointers
 from clk to link_clk, and the reset handshake between its two sides. Each side learns of the
@@ -330,7 +333,10 @@ the peak-draw case, so the limit at the workload's power is 1.6%, shared as 1.0%
 
 Every level gets decap cells of at least 5% of its standard-cell area, inserted before detailed
 routing, and spare cells of 1.5% of its instances (gates and flops, inputs tied) in clusters
-such that no cell is farther than 200 um from one. Metal fill is added to the routed database
+such that no cell is farther than 200 um from one. The clusters are placed after the clock tree,
+where the logic stands. At the top, cells that the later repairs add can land in empty stretches
+of the bus strip or the north band, so the top's ECO round adds a cluster of four gates wherever
+a row lies more than 160 um from a spare. Metal fill is added to the routed database
 before extraction, so timing is closed on the filled database, and active fill is added to the
 GDS.
 

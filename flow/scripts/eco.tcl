@@ -29,11 +29,98 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
-repair_design
+# Extracted loads came out up to 22 fF over the SDC's 300 fF and 9 fF over the likelihood table's
+# 64 fF at its read data pins after the last reroute (run R10), so the loads get a margin here.
+repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+
+# Scan ports in shift
+# The functional constraints take the scan ports out of timing, so their hold in shift was never
+# repaired (scan_out behind slice 3 at -0.21 ns, run R10). With scan_en free and the two false
+# paths lifted, their hold checks are those of the shift constraints, which give the same 0 ns at
+# the mean arrival.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+unset_path_exceptions -from $scan_inputs
+unset_path_exceptions -to $scan_outputs
+report_slack scan_ports_before_repair
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1
+report_slack scan_ports_after_repair
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs
 set_case_analysis 0 $held
+
+# Spares within reach of every row
+# The spare stage puts its clusters where the logic stood after the tree. Cells that the repairs
+# and antenna rounds add later can land in empty stretches of the bus strip or the north band (a
+# hold buffer under slice 0 stood 329.5 um from every spare in run R10). Rows are sampled every
+# 40 um on every tenth row, and a sample farther than 160 um from a spare gets a cluster of four
+# gates, which keeps every row within 200 um of one.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend spares [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+set step [ord::microns_to_dbu 40.0]
+set reach [ord::microns_to_dbu 160.0]
+set gate_kinds {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_a21oi_1}
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set clusters 0
+set row_index 0
+foreach row [$block getRows] {
+  if {[incr row_index] % 10 != 1} continue
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    set inside 0
+    foreach obstacle $obstacles {
+      if {$x >= [$obstacle xMin] && $x <= [$obstacle xMax] && $y >= [$obstacle yMin] && $y <= [$obstacle yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} continue
+    set nearest inf
+    foreach point $spares {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest <= $reach} continue
+    foreach kind $gate_kinds {
+      set name spare_reach_${clusters}_[lsearch $gate_kinds $kind]
+      set master [[ord::get_db] findMaster $kind]
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set low [odb::dbNet_create $block ${name}_low]
+      [$tie findITerm L_LO] connect $low
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          [$inst findITerm [$mterm getName]] connect $low
+        }
+      }
+    }
+    lappend spares [list $x $y]
+    incr clusters
+  }
+}
+global_connect
+puts "eco: $clusters spare clusters added for reach"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

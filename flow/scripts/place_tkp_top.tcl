@@ -24,3 +24,10 @@ set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 repair_design -max_wire_length 1000
 set_case_analysis 0 $held
+
+# Setup margin for the wiring
+# The group finder's matrix paths met at placement behind fanout trees of the smallest buffers and
+# lost 0.85 ns once routed and extracted, where global routing's estimate had lost none (run R10).
+# The top repairs here against a margin of that size, so that those trees are sized before the
+# wires are known.
+repair_timing -setup -setup_margin 0.85 -repair_tns 100 -max_passes 200
