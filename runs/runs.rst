@@ -219,3 +219,23 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router)
      - --
+   * - `R11 <r11_top_estimates.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - detailed routing, extracted
+     - -0.096
+     - -0.14
+     - -0.243 (slow); -0.150 (fast)
+     - 0
+     - 0 (router)
+     - --
+   * - `R11 <r11_top_estimates.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - ECO round, filled database and GDS; sign-off run
+     - -0.276
+     - -1.06
+     - +0.087 (fast, func); +0.079 (fast, shift)
+     - 0
+     - 0 (router)
+     - 635,641

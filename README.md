@@ -14,7 +14,7 @@ The routed slice of run R9 (event buffers in the west, logic in the east).
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed top of run R10 after its ECO round: four slices in a row, the center strip with the
+The routed top of run R11 after its ECO round: four slices in a row, the center strip with the
 geometry table at the north edge and the likelihood table in its middle.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
@@ -27,47 +27,60 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size
 on the outlines in the specification (section Floorplan). The slice's full `signoff run` passes
 every check but one density rule of the kit (TopMetal2, which belongs to the top's straps), and
-its utilization is 51.9% (run R9). The top routes with no router violation and no antenna
-violation on its wider center strip, and its first full `signoff run` (run R10) passed 21 checks
-and failed slack, electrical and clocks; its DRC, LVS and mutant checks had not finished when
-this was written. Power (250.4 mW) and static IR drop (0.10%) pass on the ECO database. An ECO round on the extracted wiring met hold in the functional mode but
-left setup at -1.08 ns in the matcher's group finder, which is the top's main open item.
-`signoff/pending` lists each known miss with its figure.
+its utilization is 51.9% (run R9).
 
-RTL freeze is not declared: the top's timing misses are not closed yet. The outline of each
-level is fixed in the specification.
+The top's routed setup miss came from wire estimates a quarter lighter than extraction (run R11).
+With the estimates scaled and the group finder's slot decode moved ahead of its register, the top
+routed at -0.096 ns of setup where run R10 had -0.881 ns, and after its ECO round it misses by
+-0.276 ns on 11 group-finder endpoints (-1.06 ns in all). Hold is met in both modes at every
+corner, the reset registers' clock slew and the spares' reach are met, and three read-data pins
+of the likelihood table carry up to 69.9 fF against the macro's 64 fF. A second ECO round with
+more setup margin in hand was running when this was written.
+
+The top's sign-off run on the R11 database had passed 16 checks and failed slack and electrical
+(and clocks, only on pending rows that no longer miss, since removed) when this was written; DRC,
+LVS, the mutants and the gate-level runs were still going. The complete run on run R10's database
+gave 25 passes, DRC with no marker among them, and failed only LVS and levels besides the open
+timing rows: LVS matched every net, device and port of the top but could not vouch for the slices,
+which the slice's own run can't do while it misses TM2.c. The slices now go to the top's LVS as
+SPICE netlists (`make build/tkp_slice/6_final.cdl`). The strict antenna deck's two markers are
+inside every slice, on one SRAM address net whose macro-internal metal the router leaves out of
+its count. `signoff/pending` lists each known miss with its figure.
+
+RTL freeze is not declared: the top's setup is not closed yet. The outline of each level is fixed
+in the specification.
 
 Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91 and top
-figures from the RTL of commit f79f20b, both unchanged at the head.
+figures from the RTL of commit 13e2bcf, both unchanged at the head.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
 | Samples a cycle, slice | at least 2.0 | 2.000 | slice bench, workload | met |
 | Samples a cycle, top | at least 8.0 | 8.000 | top bench, workload | met |
 | Last sample to last tracklet | at most 34 cycles | 31 | slice bench, every timed run | met |
-| Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs) | met |
+| Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs), RTL of 13e2bcf | met |
 | Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
 | Setup and hold, slice, every mode and corner | no negative slack | setup +0.226 ns, hold +0.007 ns (fast); sign-off slack 42 of 42 | [R9](runs/r09_top_center_strip.rst), sign-off slack | met |
-| Setup at placement, top | WNS no worse than -0.42 ns | -0.03 ns | R10 | met |
-| Setup and hold after routing, top | no negative slack | routed: setup -0.881 ns, hold -0.193 ns; after the ECO round: setup -1.080 ns (total -27.1 ns), hold met in the functional mode, -0.214 ns in shift | [R10](runs/r10_top_routed.rst), sign-off slack | open (pending) |
+| Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
+| Setup and hold after routing, top | no negative slack | routed: setup -0.096 ns, hold -0.243 ns; after the ECO round: setup -0.276 ns (total -1.06 ns, 11 endpoints), hold met in both modes at every corner | [R11](runs/r11_top_estimates.rst), sign-off slack | open (pending) |
 | Slice utilization (specification's definition) | 52% within two points | 51.9% routed | [R9](runs/r09_top_center_strip.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
-| Antenna, top | zero | 0 by the sign-off command and the router; strict deck: 2 gates at a ratio of 236 (limit 220) inside slice 0 | R10, check-antenna | open (pending) |
+| Antenna, top | zero | 0 by the sign-off command and the router; strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net | R10, check-antenna and the slice's GDS | open (pending) |
 | Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
 | Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
-| Decap | at least 5% of cell area | slice 5.47%, top 5.42% | R9, R10, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.20%, farthest 329.5 um (a hold buffer in the bus strip) | R9, R10, check-layout | open at the top (pending) |
-| Metal and front-end fill, density | the kit's density rules | slice: every rule but TopMetal2 (TM2.c); top: DRC not finished | R9, R10, sign-off drc | open |
+| Decap | at least 5% of cell area | slice 5.47%, top 5.41% | R9, R11, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.44%, farthest 156.6 um | R9, R11, check-layout | met |
+| Metal and front-end fill, density | the kit's density rules | slice alone: every rule but TopMetal2 (TM2.c), which the top's straps supply; whole chip: every rule passes | R9, R10, sign-off drc | open (pending, slice) |
 | DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R9, sign-off | open (pending) |
-| DRC and LVS, top | no violation | not finished when this was written | R10 | open |
+| DRC and LVS, top | no violation | DRC: 0 markers; LVS: every net, device and port of the top matches, the slices not vouched for | R10, sign-off drc and lvs | open |
 | Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's with its slices (20 chains, R10) | check-scan | met |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's with its slices (20 chains, R11) | check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup -0.881 ns (func, slow), hold -0.417 ns (shift, slow), on the routed top before its ECO round | R10, check-flat | open (pending) |
+| Flat timing across the hierarchy | no negative slack | setup -0.276 ns (func, slow); hold -0.090 ns (slow, both modes) at the command port's first flops | R11, check-flat | open (pending) |
 
 ## Layout of the repository
 
