@@ -97,18 +97,24 @@ corner a session):
 
 The ECO round had repaired setup to +0.023 ns against the extracted wiring of detailed routing,
 and the new routing moved the worst endpoint by 0.3 ns. Ten group-finder endpoints miss, the
-worst from check_onehot[30] to in_window[231]. A second round, with 0.35 ns of setup margin in
-its repair, was started on this record's flow.
+worst from check_onehot[30] to in_window[231].
 
-=====================  ==================  ===================  ====================
-Slow corner            R10, ECO round      R11, routed          R11, ECO round
-=====================  ==================  ===================  ====================
-setup WNS / TNS (ns)   -1.080 / -27.09     -0.096 / -0.144      -0.276 / -1.064
-hold WNS, func (ns)    +0.106              -0.243               +0.220
-hold WNS, shift (ns)   -0.214              --                   +0.220
-router violations      0                   0                    0
-antenna (router)       0                   0                    0
-=====================  ==================  ===================  ====================
+A second trial of the round asked its setup repair for 0.35 ns in hand, the swing just measured.
+The repair stopped at +0.164 ns, the hold repairs took it to +0.101 ns, and after the new routing
+the slow corner read -0.519 ns (-3.387 ns in all). The reroute moves these paths by 0.3 to 0.6 ns
+either way, so a margin in the repair does not close them, and the flow keeps 0.02 ns. The
+database of this record is the first trial's. What the round needs is routing that keeps the
+untouched nets' wires, so that the repair sees the wiring it will get.
+
+=====================  ==================  ===================  ====================  ====================
+Slow corner            R10, ECO round      R11, routed          R11, ECO round        second trial (0.35)
+=====================  ==================  ===================  ====================  ====================
+setup WNS / TNS (ns)   -1.080 / -27.09     -0.096 / -0.144      -0.276 / -1.064       -0.519 / -3.387
+hold WNS, func (ns)    +0.106              -0.243               +0.220                +0.208
+hold WNS, shift (ns)   -0.214              --                   +0.220                +0.208
+router violations      0                   0                    0                     0
+antenna (router)       0                   0                    0                     0
+=====================  ==================  ===================  ====================  ====================
 
 Sign-off of the routed top
 --------------------------

@@ -239,3 +239,13 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router)
      - 635,641
+   * - `R11 <r11_top_estimates.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - ECO round with 0.35 ns of setup margin (trial, not kept)
+     - -0.519
+     - -3.39
+     - +0.075 (fast, func); +0.068 (fast, shift)
+     - 0
+     - 0 (router)
+     - --

@@ -32,9 +32,7 @@ unset_case_analysis $held
 # Extracted loads came out up to 22 fF over the SDC's 300 fF and 9 fF over the likelihood table's
 # 64 fF at its read data pins after the last reroute (run R10), so the loads get a margin here.
 repair_design -cap_margin 15 -slew_margin 10
-# The new routing moved the worst setup endpoint by 0.3 ns against the wiring that the repair saw
-# (+0.023 ns repaired, -0.276 ns after, run R11), so the repair keeps that much in hand.
-repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_passes 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 

@@ -34,8 +34,10 @@ With the estimates scaled and the group finder's slot decode moved ahead of its 
 routed at -0.096 ns of setup where run R10 had -0.881 ns, and after its ECO round it misses by
 -0.276 ns on 11 group-finder endpoints (-1.06 ns in all). Hold is met in both modes at every
 corner, the reset registers' clock slew and the spares' reach are met, and three read-data pins
-of the likelihood table carry up to 69.9 fF against the macro's 64 fF. A second ECO round with
-more setup margin in hand was running when this was written.
+of the likelihood table carry up to 69.9 fF against the macro's 64 fF. A trial of the ECO round with
+0.35 ns of setup margin in its repair ended at -0.519 ns, because the round's full reroute moves
+these paths by 0.3 to 0.6 ns, so the flow keeps its 0.02 ns and the next step is an ECO that keeps
+the untouched nets' wires.
 
 The top's sign-off run on the R11 database had passed 16 checks and failed slack and electrical
 (and clocks, only on pending rows that no longer miss, since removed) when this was written; DRC,
