@@ -51,9 +51,22 @@ signoff:
 	exit $$status
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
-# -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10)
-$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_3_eco.odb
-$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_3_eco.odb
+# -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round
+# routes the whole level again, which moved its repaired paths by 0.3 to 0.6 ns (run R11), so a
+# patch round follows that routes only the nets that it changes.
+$(BUILD)/tkp_top/6_4_patch.odb: $(BUILD)/tkp_top/6_3_eco.odb flow/scripts/eco_patch.tcl \
+  flow/scripts/eco_extract.tcl flow/scripts/extract.tcl $(REPAIR_SCRIPTS)
+	$(call stage,6_4_patch,env STAGE_INPUT=6_3_eco.odb $(OPENROAD) flow/scripts/eco_patch.tcl)
+
+$(BUILD)/tkp_top/6_5_reroute.odb: $(BUILD)/tkp_top/6_4_patch.odb flow/scripts/eco_route.tcl \
+  flow/scripts/extract.tcl flow/scripts/markers.tcl flow/scripts/slack.tcl
+	$(call stage,6_5_reroute,env STAGE_INPUT=6_4_patch.odb $(OPENROAD) flow/scripts/eco_route.tcl)
+
+$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_5_reroute.odb
+$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_5_reroute.odb
+
+.PHONY: patch-tkp_top
+patch-tkp_top: $(BUILD)/tkp_top/6_5_reroute.odb
 
 # The slice's SPICE netlist, against which LVS of the top compares each slice
 $(BUILD)/tkp_slice/6_final.cdl: $(BUILD)/tkp_slice/6_final.odb flow/scripts/cdl.tcl

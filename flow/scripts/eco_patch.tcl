@@ -1,0 +1,179 @@
+# Patch round on the top's routed database: repair against the extracted wires, and leave the
+# nets whose cells were added, resized or moved to be routed again
+set ::clock_tree_built 1
+source flow/scripts/open.tcl
+source flow/scripts/corner_rc.tcl
+source flow/scripts/slack.tcl
+source flow/scripts/rebuffer_chains.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+# Cells and connections as they stand
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# SRAM read registers at their pins
+# Every SRAM output goes straight into a register at its pins. The placer pulled the likelihood
+# table's read registers about 150 um south, towards their loads, and the wire then loaded the
+# read data pins with up to 69.9 fF against the macro's 64 fF (run R11). A register more than
+# 30 um from its pin is moved to the first free rows under it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13* [$master getName]]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {$register eq $inst || ![[$register getMaster] isSequential]} continue
+      set box [$register getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$distance <= [ord::microns_to_dbu 30.0]} continue
+      if {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        set y [expr {[$macro_box yMin] - $halo - 2 * $row_height}]
+      } else {
+        set y [expr {[$macro_box yMax] + $halo + $row_height}]
+      }
+      puts [format "eco: %s from %.1f um to the pin %s" [$register getName] [ord::dbu_to_microns $distance] [[$iterm getMTerm] getName]]
+      $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+      foreach register_pin [$register getITerms] {
+        set net [$register_pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      incr moved
+    }
+  }
+}
+puts "eco: $moved read registers moved to their pins"
+
+# Parasitics of the routed wires; the moved registers' nets have none until they are routed again.
+# Extraction reorders the wires that it reads, and the detailed router then took 115,303 of
+# them for Metal2 slivers and reported 383,237 markers in its first pass, so it runs in a session
+# of its own on a copy of this database.
+write_db $::env(LEVEL_DIR)/6_4_moved.odb
+exec env STAGE_INPUT=6_4_moved.odb openroad -no_init -no_splash -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LEVEL_DIR)/6_4_patch_$corner.spef
+}
+report_slack routed
+
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+
+# Loads, setup and hold
+repair_design -cap_margin 15 -slew_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
+remove_rebuffer_chains
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+
+# Command port hold, seen flat
+# The port budgets count from the mean clock arrival. Flat, with the slices' registers in that
+# mean, it comes 0.9 ns before the decoder's first flops, and cmd_data missed hold there by
+# 0.09 ns at the slow corner (run R11). These inputs are repaired here as if their earliest data
+# came 0.25 ns sooner.
+set core [at_mean_arrival clk]
+set command [get_ports cmd_*]
+set_input_delay {*}$core -min -0.25 $command
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+set_input_delay {*}$core -min 0.0 $command
+set_case_analysis 0 $held
+report_slack repaired
+
+# Legalize, with only new, resized and moved cells free
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [dict get $before $name] master location orient
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose cells changed, moved or were added, or whose pins changed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+
+# The router can't read back a path that begins beside an extended end, where it wired an
+# off-track pin, and stops with DRT-1010 (40 nets at ports and SRAM pins in the first trial). Every
+# net with an extended point is routed again, on its old guides.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      break
+    }
+  }
+}
+
+set cleared 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: [dict size $touched] nets to route again, $cleared of them had wires"
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+global_route -end_incremental -congestion_report_file $reports/6_4_patch_congestion.rpt
+
+# Detailed routing follows in a session of its own, on the database as written here.
+write_db $::env(LEVEL_DIR)/6_4_patch.odb
