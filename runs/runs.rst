@@ -249,3 +249,13 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router)
      - --
+   * - `R12 <r12_top_patch.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - patch round, filled database and GDS; sign-off run without drc and lvs
+     - +0.121
+     - 0
+     - +0.040 (fast, func and shift)
+     - 0
+     - 0 (router)
+     - 635,866

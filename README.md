@@ -14,7 +14,7 @@ The routed slice of run R9 (event buffers in the west, logic in the east).
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed top of run R11 after its ECO round: four slices in a row, the center strip with the
+The routed top of run R12 after its patch round: four slices in a row, the center strip with the
 geometry table at the north edge and the likelihood table in its middle.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
@@ -25,35 +25,36 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 ## Status
 
 The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size
-on the outlines in the specification (section Floorplan). The slice's full `signoff run` passes
-every check but one density rule of the kit (TopMetal2, which belongs to the top's straps), and
-its utilization is 51.9% (run R9).
+on the outlines in the specification (section Floorplan). The slice's full `signoff run` gives
+SIGNOFF OPEN with 28 checks passed and one density rule of the kit open (TopMetal2, which belongs
+to the top's straps), and its utilization is 51.9% (run R9).
 
-The top's routed setup miss came from wire estimates a quarter lighter than extraction (run R11).
-With the estimates scaled and the group finder's slot decode moved ahead of its register, the top
-routed at -0.096 ns of setup where run R10 had -0.881 ns, and after its ECO round it misses by
--0.276 ns on 11 group-finder endpoints (-1.06 ns in all). Hold is met in both modes at every
-corner, the reset registers' clock slew and the spares' reach are met, and three read-data pins
-of the likelihood table carry up to 69.9 fF against the macro's 64 fF. A trial of the ECO round with
-0.35 ns of setup margin in its repair ended at -0.519 ns, because the round's full reroute moves
-these paths by 0.3 to 0.6 ns, so the flow keeps its 0.02 ns and the next step is an ECO that keeps
-the untouched nets' wires.
+The top now meets setup and hold in both modes at every corner, by the flow's reports and by the
+sign-off command's slack check (39 of 39 items, run R12). Its ECO round routed the whole level
+again and lost the repaired paths (-0.276 ns in run R11), so a patch round follows it that routes
+only the nets it changes, and setup reads +0.121 ns. Flat timing across the hierarchy passes in
+both modes at every corner. The top's sign-off checks other than drc and lvs pass except for two
+small misses that the patch round's reroute made: one group-finder buffer 1.3 fF over the SDC's
+300 fF, and one net at an antenna ratio of 200.70 against 200. DRC and LVS of the R12 database
+were running when this was written.
 
-The top's sign-off run on the R11 database had passed 16 checks and failed slack and electrical
-(and clocks, only on pending rows that no longer miss, since removed) when this was written; DRC,
-LVS, the mutants and the gate-level runs were still going. The complete run on run R10's database
-gave 25 passes, DRC with no marker among them, and failed only LVS and levels besides the open
-timing rows: LVS matched every net, device and port of the top but could not vouch for the slices,
-which the slice's own run can't do while it misses TM2.c. The slices now go to the top's LVS as
-SPICE netlists (`make build/tkp_slice/6_final.cdl`). The strict antenna deck's two markers are
-inside every slice, on one SRAM address net whose macro-internal metal the router leaves out of
-its count. `signoff/pending` lists each known miss with its figure.
+The top's LVS cannot vouch for the slices while the slice's own run misses TM2.c. Given the
+slice's SPICE netlist instead, the command flattens the slice's GDS to 2.8 GB for Magic, which was
+still reading it after 3 hours 40 minutes. The next step is a slice that meets the TopMetal2
+density on its own, by carrying the top's TopMetal2 straps over it as part of its grid, with a
+diode at each SRAM input that logic drives for the strict antenna deck's two markers. Both change
+the slice, so both levels are then built again from a clean checkout; `make signoff` has not yet
+run from a clean checkout in one go, and each level's database was built by the same stages over
+several sessions. `signoff/pending` lists
+each known miss with its figure.
 
-RTL freeze is not declared: the top's setup is not closed yet. The outline of each level is fixed
-in the specification.
+RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
+that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
+fixed in the specification.
 
 Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91 and top
-figures from the RTL of commit 13e2bcf, both unchanged at the head.
+figures from the RTL of commit 13e2bcf, both unchanged at the head. Top figures of run R12 come
+from the flow of commit 54fff0d.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
@@ -65,24 +66,25 @@ figures from the RTL of commit 13e2bcf, both unchanged at the head.
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
 | Setup and hold, slice, every mode and corner | no negative slack | setup +0.226 ns, hold +0.007 ns (fast); sign-off slack 42 of 42 | [R9](runs/r09_top_center_strip.rst), sign-off slack | met |
 | Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
-| Setup and hold after routing, top | no negative slack | routed: setup -0.096 ns, hold -0.243 ns; after the ECO round: setup -0.276 ns (total -1.06 ns, 11 endpoints), hold met in both modes at every corner | [R11](runs/r11_top_estimates.rst), sign-off slack | open (pending) |
+| Setup and hold after routing, top | no negative slack | setup +0.121 ns, hold +0.221 ns (slow) and +0.040 ns (fast), both modes; sign-off slack 39 of 39 | [R12](runs/r12_top_patch.rst), sign-off slack | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | 1 pin over: fanout23154/X at 301.3 fF against 300 fF; the likelihood table's read pins within 64 fF | R12, sign-off electrical | open (pending) |
 | Slice utilization (specification's definition) | 52% within two points | 51.9% routed | [R9](runs/r09_top_center_strip.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
-| Antenna, top | zero | 0 by the sign-off command and the router; strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net | R10, check-antenna and the slice's GDS | open (pending) |
+| Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10) | R12, sign-off antenna; R10, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
 | Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.41% | R9, R11, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.44%, farthest 156.6 um | R9, R11, check-layout | met |
 | Metal and front-end fill, density | the kit's density rules | slice alone: every rule but TopMetal2 (TM2.c), which the top's straps supply; whole chip: every rule passes | R9, R10, sign-off drc | open (pending, slice) |
 | DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R9, sign-off | open (pending) |
-| DRC and LVS, top | no violation | DRC: 0 markers; LVS: every net, device and port of the top matches, the slices not vouched for | R10, sign-off drc and lvs | open |
+| DRC and LVS, top | no violation | R10: DRC 0 markers, LVS matches every net, device and port of the top, the slices not vouched for; R12: running | R10, sign-off drc and lvs | open |
 | Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
 | Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's with its slices (20 chains, R11) | check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup -0.276 ns (func, slow); hold -0.090 ns (slow, both modes) at the command port's first flops | R11, check-flat | open (pending) |
+| Flat timing across the hierarchy | no negative slack | setup +0.121 ns (slow); hold +0.093 ns (slow), +0.040 ns (typical), +0.008 ns (fast, inside a slice at an event buffer's write data), both modes | R12, check-flat | met |
 
 ## Layout of the repository
 
