@@ -111,7 +111,18 @@ was still reading it 3 hours 40 minutes after the start on R11's database and wa
    PASS  slack        39 of 39 items passed
    PASS  clocks       16 of 16 items passed
    PASS  design, size, placement, structure, equiv, crossings, grid, bench, parasitics,
-         corners, power, coverage, exceptions, constrained, sdc, routing, macros, gatesim, ir
+         corners, power, rtl, coverage, exceptions, constrained, sdc, routing, macros,
+         gatesim, ir, mutants, goals
+   FAIL  record       12 of 16 items passed
+   SIGNOFF FAIL tkp_top (not signed off): 24 passed; failed: antenna, electrical, record;
+         not applicable: lock, frozen, rebuilt, levels, faults; not run: drc, lvs
+
+The run's own verdict was SIGNOFF FAIL with 24 checks passed, failed antenna, electrical and
+record (its figures against those recorded for R10: setup -1.080 ns then, +0.121 ns now), and
+levels not applicable. That last one, and a power figure of 42.0 mW where R10 had 250.4 mW, came
+from the slice's netlist entry in the configuration: with it, the slice is no hardened block with
+a report of its own, so the top's power and IR checks left the slices' 52.2 mW each out. The
+entry is removed again, and the slice's report is what vouches for it.
 
 Setup and hold pass in both modes at every corner. The likelihood table's read data pins no
 longer break their 64 fF. The two new misses are small and both come from the reroute: a
@@ -143,5 +154,5 @@ Not done
 --------
 
 The strict antenna deck was not run again; its two markers are inside the slice, which did not
-change. The remaining sign-off results of the top (drc, lvs, mutants, rtl) are added below when
-they finish.
+change. The lock check is not applicable in the copy, which has no lock beside it; the limits there are
+the committed copies. The top's drc and lvs results are added below when they finish.

@@ -34,13 +34,15 @@ sign-off command's slack check (39 of 39 items, run R12). Its ECO round routed t
 again and lost the repaired paths (-0.276 ns in run R11), so a patch round follows it that routes
 only the nets it changes, and setup reads +0.121 ns. Flat timing across the hierarchy passes in
 both modes at every corner. The top's sign-off checks other than drc and lvs pass except for two
-small misses that the patch round's reroute made: one group-finder buffer 1.3 fF over the SDC's
-300 fF, and one net at an antenna ratio of 200.70 against 200. DRC and LVS of the R12 database
+small misses that the patch round's reroute made, one group-finder buffer 1.3 fF over the SDC's
+300 fF and one net at an antenna ratio of 200.70 against 200, and the record check, whose figures
+are still those of run R10. DRC and LVS of the R12 database
 were running when this was written.
 
 The top's LVS cannot vouch for the slices while the slice's own run misses TM2.c. Given the
 slice's SPICE netlist instead, the command flattens the slice's GDS to 2.8 GB for Magic, which was
-still reading it after 3 hours 40 minutes. The next step is a slice that meets the TopMetal2
+still reading it after 3 hours 40 minutes, and the top's power and IR checks then leave the slices
+out, so the configuration names the slice's GDS and its own sign-off report again. The next step is a slice that meets the TopMetal2
 density on its own, by carrying the top's TopMetal2 straps over it as part of its grid, with a
 diode at each SRAM input that logic drives for the strict antenna deck's two markers. Both change
 the slice, so both levels are then built again from a clean checkout; `make signoff` has not yet
