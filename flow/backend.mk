@@ -39,12 +39,13 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds: $(BUILD)/%/7_1_fill.odb flow/scri
 	@for log in $(LEVEL_DIR)/logs/7_4_timing_*.log; do cp $$log $(LEVEL_DIR)/reports/$$(basename $$log .log).txt; done
 	$(call stage,7_5_picture,$(KLAYOUT) -r flow/scripts/picture.py)
 
-# Abstract and Liberty views of the final database, one corner a session
+# Abstract and Liberty views of the final database, one corner a session. The stamp holds the
+# views' digest, so that the top's stages see a change of the views and nothing else.
 $(BUILD)/%/views/final.stamp: $(BUILD)/%/6_final.odb flow/scripts/final_views.tcl
 	$(call stage,8_views_slow,env CORNERS=slow $(OPENROAD) flow/scripts/final_views.tcl)
 	$(call stage,8_views_typ,env CORNERS=typ $(OPENROAD) flow/scripts/final_views.tcl)
 	$(call stage,8_views_fast,env CORNERS=fast $(OPENROAD) flow/scripts/final_views.tcl)
-	@touch $@
+	@cat $(LEVEL_DIR)/views/$(DESIGN).lef $(LEVEL_DIR)/views/$(DESIGN)_*.lib | sha256sum > $@
 
 # The top's GDS holds the slice's
 $(BUILD)/tkp_top/6_final.odb $(BUILD)/tkp_top/6_final.gds: $(BUILD)/tkp_slice/6_final.gds

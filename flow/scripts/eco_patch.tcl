@@ -90,7 +90,9 @@ set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 
 # Loads, setup and hold
-repair_design -cap_margin 15 -slew_margin 10
+# The reroute lays the repaired nets again: at a 15% capacitance margin one group-finder net came
+# out at 301.3 fF against the SDC's 300 (run R12)
+repair_design -cap_margin 25 -slew_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2

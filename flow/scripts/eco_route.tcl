@@ -22,8 +22,10 @@ puts "eco: non-default rule taken off $rules nets"
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
 set route_args [list -or_seed 42 -droute_end_iter 64 -verbose 1]
 detailed_route -output_drc $reports/6_5_reroute_drc.rpt {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+# Up to five antenna rounds, each with a wider margin: at a fixed 10%, three rounds left one slice
+# output net at 200.70 against 200 (run R12)
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin [expr {10 * $round}]
   detailed_route -output_drc $reports/6_5_reroute_drc.rpt {*}$route_args
 }
 check_antennas -report_file $reports/6_5_reroute_antennas.txt

@@ -29,8 +29,10 @@ foreach fill [$block getFills] {
   }
 }
 
-# A layer that carries neither signals nor supply wires stays empty: over a slice, TopMetal2
-# belongs to the top's straps
+# A layer that carries neither signals nor supply wires stays empty. The slice's TopMetal2 holds
+# only its supply straps, on which the top lays its own, and takes no fill either, so that the
+# layer is the same in the slice's GDS and in the top's (29% of the slice, against the kit's 25%
+# of TM2.c)
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set wired {}
 foreach layer [$tech getLayers] {
@@ -46,6 +48,9 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+if {$::env(DESIGN) eq "tkp_slice"} {
+  dict unset wired TopMetal2
 }
 set dropped 0
 foreach fill [$block getFills] {

@@ -1,4 +1,4 @@
-# Decap, antenna cells at the slices' pins, global routing and antenna repair
+# Decap, antenna cells at the slices' and SRAMs' pins, global routing and antenna repair
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/corner_rc.tcl
@@ -70,8 +70,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Antenna cells at the SRAMs
+# The router counts a wire's area up to the SRAM's pin and leaves out the pin's own metal, which
+# the kit's deck adds: the event buffer's address pin A_ADDR[4] read 160.9 at routing and 235.5
+# against 220 with the strict deck (run R10). Each SRAM input that a cell drives gets a diode
+# beside its pin; inputs held by tie cells carry no long wire.
+proc driven_by_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && ![string match sg13g2_tie* [$master getName]]}]
+  }
+  return 0
+}
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    if {![driven_by_logic $net]} continue
+    set box [$iterm getBBox]
+    set cell [odb::dbInst_create $block $diode antenna_[incr diodes]]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMin] - [$diode getHeight]}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr sram_diodes
+  }
+}
+puts "antenna cells at the SRAMs: $sram_diodes"
 if {$diodes} {
-  puts "antenna cells at the slices: $diodes"
+  puts "antenna cells at the slices and SRAMs: $diodes"
   global_connect
   detailed_placement
   check_placement -verbose
