@@ -38,17 +38,21 @@ ci: model-test
 
 # Both levels from a clean checkout to filled GDS, then the sign-off command and the project's own
 # checks. Every check runs even when an earlier one fails, so that each miss is measured; the
-# target fails if any of them did.
+# target fails if any of them did. The slice's sign-off runs while the top is built on its views.
 signoff:
-	$(MAKE) final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
-	$(MAKE) final-tkp_top
 	status=0; \
-	signoff run signoff/tkp_slice.toml -j 4 || status=1; \
-	signoff run signoff/tkp_top.toml -j 4 || status=1; \
+	$(MAKE) -k -j 2 signoff-tkp_slice signoff-tkp_top || status=1; \
 	for check in check-scan check-reset check-flat check-layout check-antenna; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: signoff-tkp_slice signoff-tkp_top
+signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
+	signoff run signoff/tkp_slice.toml -j 3
+
+signoff-tkp_top: final-tkp_top
+	signoff run signoff/tkp_top.toml -j 4
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
 # -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round

@@ -155,4 +155,7 @@ Not done
 
 The strict antenna deck was not run again; its two markers are inside the slice, which did not
 change. The lock check is not applicable in the copy, which has no lock beside it; the limits there are
-the committed copies. The top's drc and lvs results are added below when they finish.
+the committed copies. The top's drc (-j 6) and lvs (without the slice's netlist) on
+this database were still running when the machine they ran on was stopped, and gave no result.
+They were not run again on R12: the slice changed after it (run R13), so both levels were built
+anew.
