@@ -48,11 +48,13 @@ signoff:
 	exit $$status
 
 .PHONY: signoff-tkp_slice signoff-tkp_top
+# Each full run writes its figures to runs/signoff.csv (--record), so that the figures of record
+# are those of the last full build. The top's run starts when its build has freed the cores.
 signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
-	signoff run signoff/tkp_slice.toml -j 3
+	signoff run signoff/tkp_slice.toml -j 3 --record
 
 signoff-tkp_top: final-tkp_top
-	signoff run signoff/tkp_top.toml -j 4
+	signoff run signoff/tkp_top.toml -j 12 --record
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
 # -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round
