@@ -136,7 +136,7 @@ if LEVEL == "tkp_slice":
                "south", 0.4 * width, 0.6 * width)
     supply = {box.getTechLayer().getName() for net in ("VDD", "VSS")
               for bterm in block.findNet(net).getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()}
-    judge("supply pins", supply == {"TopMetal1", "TopMetal2"}, f"on {sorted(supply)}")
+    judge("supply pins", supply == {"TopMetal1"}, f"on {sorted(supply)}")
 else:
     slices = [find(f"u_slice{k}", "tkp_slice") for k in range(4)]
     for k, orient in enumerate(("R0", "R0", "MY", "MY")):

@@ -29,10 +29,8 @@ foreach fill [$block getFills] {
   }
 }
 
-# A layer that carries neither signals nor supply wires stays empty. The slice's TopMetal2 holds
-# only its supply straps, on which the top lays its own, and takes no fill either, so that the
-# layer is the same in the slice's GDS and in the top's (29% of the slice, against the kit's 25%
-# of TM2.c)
+# A layer that carries neither signals nor supply wires gets none of the rules' fill: over a slice,
+# TopMetal2 takes only the bands below, between the top's straps
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set wired {}
 foreach layer [$tech getLayers] {
@@ -49,9 +47,6 @@ foreach net [$block getNets] {
     }
   }
 }
-if {$::env(DESIGN) eq "tkp_slice"} {
-  dict unset wired TopMetal2
-}
 set dropped 0
 foreach fill [$block getFills] {
   if {![dict exists $wired [[$fill getTechLayer] getName]]} {
@@ -60,6 +55,35 @@ foreach fill [$block getFills] {
   }
 }
 puts "metal fill: [llength [$block getFills]] shapes, $second_pass from the second pass, $dropped dropped on layers without wiring"
+
+# TopMetal2 fill of the slice
+# The slice has no TopMetal2 wiring (its grid ends on TopMetal1), but its own GDS must meet the
+# kit's global TopMetal2 density (TM2.c, at least 25%). The top's TopMetal2 straps cross the slice
+# 6 um wide at a 40 um pitch, VSS centred at 10 um and VDD at 30 um above each multiple of 40 um of
+# the slice's height, and one more VSS strap reaches 1.4 um into its top edge. The fill lies in
+# bands 8 um tall midway between them (16 to 24 and 36 to 44 um in each 40 um), 3 um from each
+# strap (TM2Fil.c), in shapes 10 um wide 3 um apart (TM2Fil.a1 and TM2Fil.b), and 3 um inside
+# the slice's edges. The top's power grid script holds its straps to these bands.
+if {$::env(DESIGN) eq "tkp_slice"} {
+  set tm2 [$tech findLayer TopMetal2]
+  set die [$block getDieArea]
+  set um [ord::microns_to_dbu 1.0]
+  set x_end [expr {[$die xMax] - 3 * $um}]
+  set y_end [expr {[$die yMax] - 4 * $um}]
+  set tm2_fill 0
+  for {set base [$die yMin]} {$base < $y_end} {incr base [expr {40 * $um}]} {
+    foreach low {16 36} {
+      set y0 [expr {$base + $low * $um}]
+      set y1 [expr {$y0 + 8 * $um}]
+      if {$y1 > $y_end} continue
+      for {set x0 [expr {[$die xMin] + 3 * $um}]} {$x0 + 10 * $um <= $x_end} {incr x0 [expr {13 * $um}]} {
+        odb::dbFill_create $block 0 0 $tm2 $x0 $y0 [expr {$x0 + 10 * $um}] $y1
+        incr tm2_fill
+      }
+    }
+  }
+  puts "metal fill: $tm2_fill TopMetal2 shapes in bands between the top's straps"
+}
 
 # A hardened block fills its own outline, margins included, on every layer that its abstract
 # obstructs, so the level above keeps its fill 1 um clear of the block there

@@ -1,0 +1,60 @@
+R13: both levels built anew, the slice with TopMetal2 straps and SRAM diodes
+============================================================================
+
+The machine was replaced between sessions and the build folder was empty. Both levels were built
+from the flow of commit d7970d8 (RTL unchanged since the freeze: slice 6c91c91, top 13e2bcf), the
+slice by ``make final-tkp_slice views-final-tkp_slice`` and everything after it by ``make signoff``
+of commit dd49186, which found the slice's stages unchanged by their digests. Every figure below
+is the flow's own report or the sign-off command's, as each line says.
+
+Changes against R12
+-------------------
+
+* The slice's grid carries TopMetal2 straps as supply pins, 6 um wide at a 40 um pitch across its
+  whole width, VSS centred at 10 um and VDD at 30 um above each multiple of 40 um of its height,
+  joined to its TopMetal1 straps. They lie where the top's straps run over it, so the slice's own
+  GDS meets TM2.c (29% against 25%) and the top's straps land on them, strap on strap. The
+  slice's power grid script checks each strap's centre and width.
+* pdngen stopped the top's TopMetal2 straps at every slice once the slices had TopMetal2 pins,
+  and dropped the pieces in the channels (a trial on the slice's grid before placement: the
+  straps were left only in the center strip, and the grid check found the slices and the edge
+  rows unconnected). The top's power grid script lays each strap row that crosses the slices
+  again the length of the die and stops unless every TopMetal2 pin shape of every slice lies
+  under a strap of its own net (792 shapes). The top adds no vias over the slices.
+* A diode beside every SRAM input that a cell drives (102 in the slice, 92 at the top), for the
+  event buffer address pin that the strict antenna deck read at 235.5 against 220 (R10).
+* The slice's views stamp holds the digest of its LEF and Liberty files, so that the top's stages
+  rerun when the views change and only then.
+* The top's patch round repairs with 25% capacitance and 20% slew margin (15% and 10% before),
+  and its reroute runs up to five antenna rounds with a margin of 10% a round.
+* The top runs at twelve threads, the slice at eight.
+
+Slice
+-----
+
+.. code-block:: none
+
+   decap: 52003 um2, 5.50% of 945547 um2 of cells                      (6_1_grt)
+   antenna cells at the SRAMs: 102
+   slack 6_1_grt slow setup: worst -0.043 ns, total negative -0.072 ns
+   [INFO GRT-0015] Inserted 26 diodes.
+   [INFO DRT-0199]   Number of violations = 0.                           (6_2_drt, 6 diodes more)
+   == tkp_slice, func mode, slow corner
+   setup: worst 0.220 ns, total negative 0.000 ns
+   hold: worst 0.084 ns, total negative 0.000 ns
+   == tkp_slice, func mode, fast corner
+   hold: worst 0.013 ns, total negative 0.000 ns
+
+The project's checks on the slice's final database and GDS:
+
+.. code-block:: none
+
+   CHECK layout_tkp_slice_utilization_pct 51.94 50..54 PASS
+   CHECK layout_tkp_slice_decap_share_pct 5.47 >=5 PASS
+   CHECK layout_tkp_slice_spare_share_pct 1.64 >=1.5 PASS
+   CHECK layout_tkp_slice_spare_distance_um 155.45 <=200 PASS
+   CHECK antenna_tkp_slice_markers 0 none PASS                      (strict deck, slice GDS)
+   CHECK antenna_tkp_slice_worst_metal_ratio 0 <=220 PASS
+
+With the diodes beside the SRAM inputs, the strict deck finds no marker in the slice, where R10
+found two gates at 235.5. The slice took 81 minutes from synthesis to its views.
