@@ -61,11 +61,11 @@ wrappers and are not reachable from the chip pins.
 Power and floorplan
 -------------------
 
-Supply enters at five taps per rail on TopMetal2, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die's
-length. The static drop budget is 1.0% from the taps to the slice pins and 0.6% inside each
-slice, at the peak-draw workload. The slice's abstract has its supply pins on TopMetal1 and
-TopMetal2; its TopMetal2 pins are straps across its width at a 40 um pitch (VSS at 10 um and VDD
-at 30 um above each multiple of 40 um of its height), and the top's TopMetal2 straps lie on them.
-A slice placed at another height must keep that phase to the top's straps. The ADC block sits against the north edge, and the sample
-ports' buffers are placed in the top's north band right above each slice, so the ADC block's
+Supply enters at five taps per rail on TopMetal2, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die's length.
+The static drop budget is 1.0% from the taps to the slice pins and 0.6% inside each slice, at the
+peak-draw workload. The slice's abstract has its supply pins on TopMetal1 and TopMetal2 obstructions
+over its TopMetal2 fill, in 8 um bands between the places of the top's TopMetal2 straps (VSS at 10
+um and VDD at 30 um above each multiple of 40 um of the slice's height). A slice placed at another
+height must keep that phase to the top's straps. The ADC block sits against the north edge, and the
+sample ports' buffers are placed in the top's north band right above each slice, so the ADC block's
 drivers should sit opposite the slice that they feed.

@@ -320,17 +320,18 @@ the SRAMs too and is reported beside it.
 Power, fill and spares
 ----------------------
 
-A slice routes signals on Metal1 to Metal5. Its grid is the Metal1 rails, TopMetal1 straps,
-TopMetal2 straps across its whole width (6 um wide at a 40 um pitch, VSS centred at 10 um and VDD
-at 30 um above each multiple of 40 um of the slice's height), and Metal5 straps over each SRAM
-that cross the macro's Metal4 supply pins. The TopMetal1 and TopMetal2 straps are its supply
-pins. The TopMetal2 straps give the slice's own GDS the kit's minimum TopMetal2 density of 25%
-(29%), which a slice with TopMetal1 pins alone missed at 0% (run R8). The top routes signals up
-to TopMetal1 and uses TopMetal2 for power only. Its TopMetal2 straps run the length of the die
-and lie on the slices' TopMetal2 pins of the same net, strap on strap, so that the slice's
-placement in the top (87.56 um above the die's edge) fixes the straps' phase; the top's power
-grid script stops if a slice pin lies under no strap of its net. TopMetal1 straps serve the
-center strip, channels and bus strip. Supply enters at five taps per rail on TopMetal2,
+A slice routes signals on Metal1 to Metal5. Its grid is the Metal1 rails, TopMetal1 straps that
+are also its supply pins, and Metal5 straps over each SRAM that cross the macro's Metal4 supply
+pins. The top routes signals up to TopMetal1 and uses TopMetal2 for power only. Its TopMetal2
+straps run the length of the die and land on the slices' TopMetal1 pins, and TopMetal1 straps
+serve the center strip, channels and bus strip. Over a slice the top's straps lie 6 um wide at a
+40 um pitch, VSS centred at 10 um and VDD at 30 um above each multiple of 40 um of the slice's
+height (the slice stands 87.56 um above the die's edge). The slice has no TopMetal2 wiring, but
+its own GDS must meet the kit's TopMetal2 density of 25% (TM2.c), which it missed at 0% (run R8):
+it carries TopMetal2 fill in 8 um bands midway between the places of the top's straps, 3 um from
+each, about 30% of its area, and its abstract gives each band as an obstruction. The top's power
+grid script lays its straps over the slices itself, with a via at each crossing of a slice's
+TopMetal1 pin strap, and stops if a strap comes within 3 um of a band. Supply enters at five taps per rail on TopMetal2,
 at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die's length, which are the sources for IR analysis.
 
 The static drop must stay within 2% per rail at 1.25 times the peak draw. The power workload is

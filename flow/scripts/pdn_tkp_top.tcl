@@ -20,8 +20,6 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Slices: each carries its own TopMetal2 straps as pins, under the top's and on the same grid, with
-# its own vias down to TopMetal1; the top adds none there
 # Tables: Metal5 straps across the Metal4 supply pins
 define_pdn_grid -name tables -voltage_domains CORE -macro \
   -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
@@ -32,19 +30,46 @@ add_pdn_connect -grid tables -layers {Metal5 TopMetal1}
 pdngen
 
 # TopMetal2 over the slices
-# pdngen stops the core grid's TopMetal2 straps at a block with TopMetal2 pins and drops the
-# pieces in the channels and at the die's edges. Each strap row that crosses the slices is laid
-# again the length of the straps below the slices, over the slices' own straps of the same net.
+# Each slice has TopMetal2 fill between the places of the top's straps, which its abstract gives
+# as obstructions, and pdngen then stops the core grid's TopMetal2 straps at every slice and drops
+# the pieces in the channels and at the die's edges. Each strap row that crosses the slices is laid
+# again the length of the straps below the slices, and joined to each TopMetal1 pin strap of its
+# net in every slice with the via that pdngen puts at the same crossing of a 4 um TopMetal1 strap
+# and a 6 um TopMetal2 strap elsewhere.
 set block [ord::get_db_block]
+set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
 set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
-set slice_boxes {}
+set um [ord::microns_to_dbu 1.0]
+set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tkp_slice"} {
-    lappend slice_boxes [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "[$inst getName]: orientation [$inst getOrient]"
+    }
+    lappend slices $inst
   }
 }
-set low [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
-set high [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
+set low [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]]
+set high [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] yMax}]]
+
+# The TopMetal1 to TopMetal2 via of the core grid
+set strap_via NULL
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+    set via [$box getBlockVia]
+    if {[$via getBottomLayer] eq $tm1 && [$via getTopLayer] eq $tm2
+        && [$box getDX] == 4 * $um && [$box getDY] == 6 * $um} {
+      set strap_via $via
+      break
+    }
+  }
+  if {$strap_via ne "NULL"} break
+}
+if {$strap_via eq "NULL"} {
+  error "TopMetal2: no via of the core grid between a TopMetal1 and a TopMetal2 strap"
+}
+
 foreach net {VDD VSS} {
   set rows {}
   set west {}
@@ -69,59 +94,73 @@ foreach net {VDD VSS} {
   dict for {row swire} $rows {
     odb::dbSBox_create $swire $tm2 $west [lindex $row 0] $east [lindex $row 1] STRIPE
   }
-  puts "TopMetal2 $net: [dict size $rows] straps across the slices"
+
+  # Vias at each crossing with a TopMetal1 pin strap of the same net, which must cover the row
+  set vias 0
+  foreach inst $slices {
+    set bbox [$inst getBBox]
+    set iterm [$inst findITerm $net]
+    if {$iterm eq "NULL"} {
+      error "[$inst getName]: no $net pin"
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $tm1 || [$shape getDX] != 4 * $um} continue
+        if {[$inst getOrient] eq "R0"} {
+          set x [expr {[$bbox xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
+        } else {
+          set x [expr {[$bbox xMax] - ([$shape xMin] + [$shape xMax]) / 2}]
+        }
+        set y0 [expr {[$bbox yMin] + [$shape yMin]}]
+        set y1 [expr {[$bbox yMin] + [$shape yMax]}]
+        dict for {row row_swire} $rows {
+          lassign $row r0 r1
+          if {$r0 >= $y0 && $r1 <= $y1} {
+            odb::dbSBox_create $row_swire $strap_via $x [expr {($r0 + $r1) / 2}] STRIPE
+            incr vias
+          }
+        }
+      }
+    }
+  }
+  puts "TopMetal2 $net: [dict size $rows] straps across the slices, $vias vias to their TopMetal1 pins"
+  if {$vias < [llength $slices] * [dict size $rows]} {
+    error "TopMetal2 $net: $vias vias, fewer than one a strap and slice"
+  }
 }
 
-# Every TopMetal2 pin shape of every slice lies under a strap of its own net
+# Every strap lies 3 um or more from the slices' TopMetal2 obstructions (their fill, TM2Fil.c)
+set straps {}
 foreach net {VDD VSS} {
-  set straps($net) {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $tm2} {
-        lappend straps($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend straps [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
-set pins 0
-set edge [ord::microns_to_dbu 1.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tkp_slice"} continue
-  # Slices stand upright or mirrored about the y axis, so a pin's height in the slice adds to the
-  # slice's. The outer slices reach 0.28 um past the core, where the straps end: a strap must cover
-  # the slice's width but for 1 um.
-  if {[$inst getOrient] ni {R0 MY}} {
-    error "[$inst getName]: orientation [$inst getOrient]"
-  }
+set fill_rows 0
+foreach inst $slices {
   set bbox [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $tm2} continue
-        set rect [odb::new_Rect [$bbox xMin] [expr {[$bbox yMin] + [$shape yMin]}] [$bbox xMax] [expr {[$bbox yMin] + [$shape yMax]}]]
-        set covered 0
-        foreach strap $straps([$net getName]) {
-          lassign $strap x0 y0 x1 y1
-          set overlap [expr {min($x1, [$rect xMax]) - max($x0, [$rect xMin])}]
-          if {$y0 <= [$rect yMin] && $y1 >= [$rect yMax] && $overlap >= [$rect dx] - $edge} {
-            set covered 1
-            break
-          }
-        }
-        if {!$covered} {
-          error "[$inst getName]/[[$iterm getMTerm] getName]: TopMetal2 pin at y [ord::dbu_to_microns [$rect yMin]] um lies under no [$net getName] strap"
-        }
-        incr pins
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction getTechLayer] ne $tm2} continue
+    set y0 [expr {[$bbox yMin] + [$obstruction yMin]}]
+    set y1 [expr {[$bbox yMin] + [$obstruction yMax]}]
+    incr fill_rows
+    foreach strap $straps {
+      lassign $strap net sx0 sy0 sx1 sy1
+      if {$sx1 <= [$bbox xMin] || $sx0 >= [$bbox xMax]} continue
+      if {$sy0 < $y1 + 3 * $um && $sy1 > $y0 - 3 * $um} {
+        error "TopMetal2 $net strap at [ord::dbu_to_microns $sy0] um lies within 3 um of the fill of [$inst getName]"
       }
     }
   }
 }
-puts "TopMetal2: $pins slice pin shapes, each under a strap of its net"
-if {$pins == 0} {
-  error "TopMetal2: the slices have no TopMetal2 pins"
+if {$fill_rows == 0} {
+  error "TopMetal2: the slices' abstract has no fill rows"
 }
+puts "TopMetal2: every strap 3 um or more from the $fill_rows rows of slice fill"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
