@@ -1,5 +1,5 @@
-R13: both levels built anew, the slice with TopMetal2 straps and SRAM diodes
-============================================================================
+R13: both levels built anew, with a slice that carried TopMetal2 straps (not kept)
+==================================================================================
 
 The machine was replaced between sessions and the build folder was empty. Both levels were built
 from the flow of commit d7970d8 (RTL unchanged since the freeze: slice 6c91c91, top 13e2bcf), the
@@ -7,15 +7,21 @@ slice by ``make final-tkp_slice views-final-tkp_slice`` and everything after it 
 of commit dd49186, which found the slice's stages unchanged by their digests. Every figure below
 is the flow's own report or the sign-off command's, as each line says.
 
+The slice's TopMetal2 straps break the requirements, which keep the slice's grid on TopMetal1,
+and its locked limits (top supply layer TopMetal1): the slice's sign-off run failed
+routing:top_supply_layer on them and was stopped. The straps are not kept. Run R14 builds the
+slice with TopMetal2 fill in their place. The top of this run stands on the slice with straps
+and is kept only as a trial of the top's flow at twelve threads from a clean start.
+
 Changes against R12
 -------------------
 
-* The slice's grid carries TopMetal2 straps as supply pins, 6 um wide at a 40 um pitch across its
+* (Not kept.) The slice's grid carries TopMetal2 straps as supply pins, 6 um wide at a 40 um pitch across its
   whole width, VSS centred at 10 um and VDD at 30 um above each multiple of 40 um of its height,
   joined to its TopMetal1 straps. They lie where the top's straps run over it, so the slice's own
   GDS meets TM2.c (29% against 25%) and the top's straps land on them, strap on strap. The
   slice's power grid script checks each strap's centre and width.
-* pdngen stopped the top's TopMetal2 straps at every slice once the slices had TopMetal2 pins,
+* (Not kept.) pdngen stopped the top's TopMetal2 straps at every slice once the slices had TopMetal2 pins,
   and dropped the pieces in the channels (a trial on the slice's grid before placement: the
   straps were left only in the center strip, and the grid check found the slices and the edge
   rows unconnected). The top's power grid script lays each strap row that crosses the slices
@@ -58,3 +64,21 @@ The project's checks on the slice's final database and GDS:
 
 With the diodes beside the SRAM inputs, the strict deck finds no marker in the slice, where R10
 found two gates at 235.5. The slice took 81 minutes from synthesis to its views.
+
+Sign-off of the slice
+---------------------
+
+``make signoff`` ran the slice's sign-off (-j 3, --record) beside the top's build. It was
+stopped after 81 minutes, once routing had failed, with drc, mutants, ir and the checks after
+them still running:
+
+.. code-block:: none
+
+   FAIL  routing      5 of 6 items passed
+         fail top_supply_layer: 2 nets above TopMetal1: VDD on TopMetal2 at 816.240 70.000 um,
+              VSS on TopMetal2 at 816.240 50.000 um
+   PASS  lock, design, size, structure, antenna, coverage, crossings, placement, equiv, bench,
+         grid, lvs (10 of 10), power, macros, parasitics, electrical, corners, slack (42 of 42),
+         gatesim, rtl, clocks, constrained, exceptions, sdc
+
+Nothing was recorded: the run did not end.

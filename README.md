@@ -24,31 +24,31 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size
-on the outlines in the specification (section Floorplan). The slice's full `signoff run` gives
-SIGNOFF OPEN with 28 checks passed and one density rule of the kit open (TopMetal2, which belongs
-to the top's straps), and its utilization is 51.9% (run R9).
+The design is **not signed off**, and `make signoff` has not yet run to its end from a clean
+checkout. The top's last complete build and sign-off run are those of run R12, on the slice of
+run R9.
 
-The top now meets setup and hold in both modes at every corner, by the flow's reports and by the
-sign-off command's slack check (39 of 39 items, run R12). Its ECO round routed the whole level
-again and lost the repaired paths (-0.276 ns in run R11), so a patch round follows it that routes
-only the nets it changes, and setup reads +0.121 ns. Flat timing across the hierarchy passes in
-both modes at every corner. The top's sign-off checks other than drc and lvs pass except for two
-small misses that the patch round's reroute made, one group-finder buffer 1.3 fF over the SDC's
-300 fF and one net at an antenna ratio of 200.70 against 200, and the record check, whose figures
-are still those of run R10. DRC and LVS of the R12 database
-were running when this was written.
+The machine was replaced before this round of work, and the build folder started empty. Both
+levels were built again (run R13) with a diode beside every SRAM input that logic drives and a
+slice grid that carried TopMetal2 straps for the kit's TopMetal2 density (TM2.c). The slice's
+sign-off run then failed routing:top_supply_layer, since the requirements keep the slice's grid
+on TopMetal1 and its locked limits set its top supply layer to TopMetal1; 25 of its checks had
+passed, among them slack (42 of 42) and lvs (10 of 10). The straps are not kept. The slice is
+built again (run R14) with TopMetal2 fill in 8 um bands between the places of the top's straps,
+which its abstract gives as obstructions, and the top's grid script lays its straps over the
+slices with its own vias to their TopMetal1 pins (tried on the slice's grid and fill rows: both
+nets connected, every strap 3 um or more from the fill). On R13's slice, the strict antenna deck
+found no marker where R10 had two gates at 235.5, so the SRAM diodes are kept.
 
-The top's LVS cannot vouch for the slices while the slice's own run misses TM2.c. Given the
-slice's SPICE netlist instead, the command flattens the slice's GDS to 2.8 GB for Magic, which was
-still reading it after 3 hours 40 minutes, and the top's power and IR checks then leave the slices
-out, so the configuration names the slice's GDS and its own sign-off report again. The next step is a slice that meets the TopMetal2
-density on its own, by carrying the top's TopMetal2 straps over it as part of its grid, with a
-diode at each SRAM input that logic drives for the strict antenna deck's two markers. Both change
-the slice, so both levels are then built again from a clean checkout; `make signoff` has not yet
-run from a clean checkout in one go, and each level's database was built by the same stages over
-several sessions. `signoff/pending` lists
-each known miss with its figure.
+The top of R13, built from a clean start at twelve threads on the strap slice and kept only as a
+trial of the top's flow, read -0.387 ns of setup at global route, -0.335 ns after detailed
+routing, and -0.247 ns after its ECO round and the patch round's moves; the rest of that run is
+in its record.
+
+What remains for issue 3: the top built on the R14 slice and a complete `make signoff` at both
+levels (about four hours of build and four of sign-off on this machine, more than one working
+session), then the project's checks on that build. `signoff/pending` lists each known miss with
+its figure; the slice's TM2.c row stays until the R14 slice's DRC has passed.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
 that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
@@ -73,14 +73,14 @@ from the flow of commit 54fff0d.
 | Slice utilization (specification's definition) | 52% within two points | 51.9% routed | [R9](runs/r09_top_center_strip.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
-| Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10) | R12, sign-off antenna; R10, check-antenna | open (pending) |
+| Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10); the R13 slice with a diode beside each SRAM input: 0 markers on its own GDS | R12, sign-off antenna; R10 and R13, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
 | Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.41% | R9, R11, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.44%, farthest 156.6 um | R9, R11, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | slice alone: every rule but TopMetal2 (TM2.c), which the top's straps supply; whole chip: every rule passes | R9, R10, sign-off drc | open (pending, slice) |
+| Metal and front-end fill, density | the kit's density rules | slice alone: every rule but TopMetal2 (TM2.c), which the top's straps supply (R9); R14 adds TopMetal2 fill to the slice, about 30% of its area, not yet judged; whole chip: every rule passes (R10) | R9, R10, sign-off drc | open (pending, slice) |
 | DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R9, sign-off | open (pending) |
-| DRC and LVS, top | no violation | R10: DRC 0 markers, LVS matches every net, device and port of the top, the slices not vouched for; R12: running | R10, sign-off drc and lvs | open |
+| DRC and LVS, top | no violation | R10: DRC 0 markers, LVS matches every net, device and port of the top, the slices not vouched for; R12: both runs were cut off with the machine and gave no result | R10, sign-off drc and lvs | open |
 | Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
@@ -117,3 +117,10 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 `tkp_slice` through global placement, `signoff run --early` at both levels and the floorplan
 check. `make cases` regenerates `tests/cases/` from the model, `make place-tkp_slice` and
 `make place-tkp_top` run the flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice views-final-tkp_slice` first).
+
+`make signoff` builds both levels to filled GDS, runs `signoff run --record` at the slice
+(-j 3) while the top is built on its views, then at the top (-j 12), and then the project's own
+checks (`check-scan`, `check-reset`, `check-flat`, `check-layout`, `check-antenna`). Every one of
+them runs even when an earlier one fails, and the target fails if any did. The slice takes about
+80 minutes to build and the top about four hours at its twelve threads; a stage whose inputs have
+the same content as at its last run is not run again.
