@@ -92,7 +92,24 @@ unset_case_analysis $held
 # Loads, setup and hold
 # The reroute lays the repaired nets again: at a 15% capacitance margin one group-finder net came
 # out at 301.3 fF against the SDC's 300 (run R12)
+# repair_design stops (RSZ-3006) where it would put a buffer in front of a dont_touch cell's pin,
+# as at the SCE pin of a clock gate on the scan enable's tree at this margin (run R13). Nets into
+# dont_touch cells are held while it runs, and their slew and load are judged at sign-off.
+set held_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held_nets] nets into dont_touch cells held during repair_design"
 repair_design -cap_margin 25 -slew_margin 20
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
