@@ -82,3 +82,38 @@ them still running:
          gatesim, rtl, clocks, constrained, exceptions, sdc
 
 Nothing was recorded: the run did not end.
+
+Top (trial on the slice with straps)
+------------------------------------
+
+The top was built by ``make signoff`` at twelve threads from its synthesis on. Stage times:
+placement 6.3 minutes, clock tree 3.4, global routing with its repair 45, detailed routing 63,
+the ECO round 60.
+
+.. code-block:: none
+
+   slack 5_1_cts slow setup: worst -0.597 ns, total negative -52.444 ns
+   slack 6_1_grt_before_repair slow setup: worst -1.683 ns, total negative -153.131 ns
+   slack 6_1_grt slow setup: worst -0.387 ns, total negative -0.599 ns
+   slack 6_1_grt fast hold: worst -0.014 ns, total negative -0.014 ns
+   Total          1894494        406686           21.47%             0 /  0 /  0   (no overflow)
+   [INFO DRT-0199]   Number of violations = 0.                          (6_2_drt, 1 diode)
+   slack routed slow setup: worst -0.335 ns, total negative -1.947 ns   (6_3_eco, extracted)
+   slack routed slow hold: worst -0.381 ns, total negative -6.795 ns
+   slack scan_ports_after_repair slow setup: worst 0.025 ns, total negative 0.000 ns
+   slack scan_ports_after_repair fast hold: worst 0.082 ns, total negative 0.000 ns
+   eco: 25 spare clusters added for reach
+   [INFO DRT-0199]   Number of violations = 0.                          (reroute, 12 diodes)
+   eco: 33 read registers moved to their pins                           (6_4_patch)
+   slack routed slow setup: worst -0.247 ns, total negative -0.811 ns
+   slack routed fast hold: worst 0.071 ns, total negative 0.000 ns
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net24770
+
+These follow R11 and R12 closely: R12's patch round started from -0.274 ns and ended at
++0.121 ns. Here the patch round stopped in repair_design, at the margins of 25% on load and 20%
+on slew that this run introduced: it would have put a buffer in front of the SCE pin of a clock
+gate (u_readout_fifo.u_storage_gate), which is dont_touch once the tree is built. The round now
+holds every net into a dont_touch cell while repair_design runs (commit ebe33a9), and is run again
+on this database below. ``make signoff`` went on with the project's checks, which failed where
+the top had no final database (check-layout: no decap or spares at placement; check-antenna:
+no final GDS), and its exit status was 2.
