@@ -117,3 +117,23 @@ holds every net into a dont_touch cell while repair_design runs (commit ebe33a9)
 on this database below. ``make signoff`` went on with the project's checks, which failed where
 the top had no final database (check-layout: no decap or spares at placement; check-antenna:
 no final GDS), and its exit status was 2.
+
+The patch round with that change, run again on the same ECO database (on the slice with straps,
+stage by stage in a checkout of commit ebe33a9):
+
+.. code-block:: none
+
+   eco: 719 nets into dont_touch cells held during repair_design
+   [INFO RSZ-0038] Inserted 13 buffers in 37 nets.
+   [INFO RSZ-0051] Resized 9 instances: 9 up, 0 up match, 0 down, 0 VT
+   slack repaired slow setup: worst 0.108 ns, total negative 0.000 ns
+   eco: 1546 nets to route again, 1402 of them had wires
+   [INFO DRT-0199]   Number of violations = 0.                          (6_5_reroute, 39 minutes)
+   [INFO GRT-0015] Inserted 23 diodes.                                  (antenna rounds)
+   [INFO ANT-0002] Found 0 net violations.
+   slack rerouted slow setup: worst 0.103 ns, total negative 0.000 ns
+   slack rerouted slow hold: worst 0.226 ns, total negative 0.000 ns
+   slack rerouted fast hold: worst 0.057 ns, total negative 0.000 ns
+
+So the top's flow closes setup and hold at the routed level from a clean start, and its antenna
+rounds end with no net over the rule. Fill, final files and sign-off were not run on this trial.

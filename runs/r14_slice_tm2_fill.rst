@@ -53,3 +53,34 @@ Slice
 
 Global routing and everything before it read the same as in R13: the grid's TopMetal2 straps
 made no difference below TopMetal1.
+
+The strict antenna deck on the slice's GDS (check-antenna with the slice's GDS and top cell):
+
+.. code-block:: none
+
+   0 markers on 0 gates; 0 markers on 0 gates over the limit
+   check-antenna: PASS
+
+Sign-off
+--------
+
+``signoff run signoff/tkp_slice.toml -j 4 --record`` ran on this build in the second build
+folder's checkout (commit 8943557), with the shared lock beside it, in 77 minutes:
+
+.. code-block:: none
+
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/TM2.c: nothing fails under the pending row tkp_slice:drc:rule/TM2.c:
+              remove the row
+   PASS  lock, design, size, structure, antenna, coverage, crossings, placement, equiv, bench,
+         grid, routing (6 of 6), lvs (10 of 10), power, ir, macros, parasitics, electrical,
+         corners, slack (42 of 42), gatesim, rtl, clocks, constrained, exceptions, sdc, mutants,
+         goals
+   N/A   frozen, rebuilt, levels, faults, record (14 figures written to runs/signoff.csv)
+   SIGNOFF FAIL tkp_slice (not signed off): 28 passed; failed: drc
+
+Every rule of the kit's decks passes on the slice's own GDS, TM2.c included; the one failed item
+is the pending row for TM2.c, which no longer has anything to excuse. The row is removed. The run
+was not repeated without it in this session (the decks take over an hour), so the slice has no
+SIGNOFF PASS yet. The figures that the run recorded are committed in runs/signoff.csv: setup
++0.221 ns, hold +0.013 ns, 950,766 um² of cells, 52.21 mW.

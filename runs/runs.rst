@@ -259,3 +259,33 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router)
      - 635,866
+   * - `R13 <r13_clean_build.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - clean rebuild with TopMetal2 straps (not kept); sign-off stopped at routing:top_supply_layer
+     - +0.220
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0 (router)
+     - 950,766
+   * - `R13 <r13_clean_build.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - trial from a clean start on R13's slice: ECO round, then the patch round run again after its stop
+     - +0.103
+     - 0
+     - +0.057 (fast, func)
+     - 0
+     - 0 (router)
+     - --
+   * - `R14 <r14_slice_tm2_fill.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - TopMetal2 fill; filled database, GDS and views; full sign-off run
+     - +0.221
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0 (router); every rule of the kit's decks
+     - 950,766

@@ -10,7 +10,7 @@ readout link on its own clock.
 
 ![routed tkp_slice](runs/img/tkp_slice_routed.png)
 
-The routed slice of run R9 (event buffers in the west, logic in the east).
+The routed slice of run R14 (event buffers in the west, logic in the east).
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
@@ -32,23 +32,28 @@ The machine was replaced before this round of work, and the build folder started
 levels were built again (run R13) with a diode beside every SRAM input that logic drives and a
 slice grid that carried TopMetal2 straps for the kit's TopMetal2 density (TM2.c). The slice's
 sign-off run then failed routing:top_supply_layer, since the requirements keep the slice's grid
-on TopMetal1 and its locked limits set its top supply layer to TopMetal1; 25 of its checks had
-passed, among them slack (42 of 42) and lvs (10 of 10). The straps are not kept. The slice is
-built again (run R14) with TopMetal2 fill in 8 um bands between the places of the top's straps,
-which its abstract gives as obstructions, and the top's grid script lays its straps over the
-slices with its own vias to their TopMetal1 pins (tried on the slice's grid and fill rows: both
-nets connected, every strap 3 um or more from the fill). On R13's slice, the strict antenna deck
-found no marker where R10 had two gates at 235.5, so the SRAM diodes are kept.
+on TopMetal1 and its locked limits set its top supply layer to TopMetal1. The straps are not
+kept.
 
-The top of R13, built from a clean start at twelve threads on the strap slice and kept only as a
-trial of the top's flow, read -0.387 ns of setup at global route, -0.335 ns after detailed
-routing, and -0.247 ns after its ECO round and the patch round's moves; the rest of that run is
-in its record.
+The slice of run R14 has the grid of R12 and TopMetal2 fill in 8 um bands between the places of
+the top's straps (30.4% of its area), which its abstract gives as obstructions. Its full
+`signoff run` passed every check but one item: drc passed every rule of the kit's decks, TM2.c
+included, and failed only the pending row for TM2.c, which had nothing left to excuse. The row is
+removed; the run has not been repeated without it, so the slice has no SIGNOFF PASS yet. Setup
++0.221 ns, hold +0.013 ns, utilization 51.94%, and the strict antenna deck finds no marker where
+R10 found two gates at 235.5.
 
-What remains for issue 3: the top built on the R14 slice and a complete `make signoff` at both
-levels (about four hours of build and four of sign-off on this machine, more than one working
-session), then the project's checks on that build. `signoff/pending` lists each known miss with
-its figure; the slice's TM2.c row stays until the R14 slice's DRC has passed.
+The top's grid script now lays the TopMetal2 straps over the slices itself, with vias to their
+TopMetal1 pins, since pdngen cuts its straps at any block with TopMetal2 in its abstract. The top
+of R13 (on the slice with straps, kept as a trial of the flow from a clean start at twelve
+threads) stopped in its patch round at RSZ-3006, which the patch round's wider margins caused;
+with the nets into dont_touch cells held during repair_design, the round ran again on the same
+database and ended at setup +0.103 ns, hold +0.057 ns (fast), no router violation and no antenna
+violation. The top on the R14 slice was started from synthesis in this session and had reached
+detailed routing (global route: setup -0.091 ns, hold +0.068 ns) when this was written; its
+build, its sign-off and the project's checks on it are what remains for issue 3. A full build
+takes about four hours at the top and its sign-off about four more on this machine, more than
+one working session. `signoff/pending` lists each known miss with its figure.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
 that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
@@ -56,7 +61,8 @@ fixed in the specification.
 
 Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91 and top
 figures from the RTL of commit 13e2bcf, both unchanged at the head. Top figures of run R12 come
-from the flow of commit 54fff0d.
+from the flow of commit 54fff0d, and slice figures of run R14 from the flow of commit 8943557
+(the slice's flow files are unchanged since).
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
@@ -66,11 +72,11 @@ from the flow of commit 54fff0d.
 | Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs), RTL of 13e2bcf | met |
 | Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.226 ns, hold +0.007 ns (fast); sign-off slack 42 of 42 | [R9](runs/r09_top_center_strip.rst), sign-off slack | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst), sign-off slack | met |
 | Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
 | Setup and hold after routing, top | no negative slack | setup +0.121 ns, hold +0.221 ns (slow) and +0.040 ns (fast), both modes; sign-off slack 39 of 39 | [R12](runs/r12_top_patch.rst), sign-off slack | met |
 | Slew, load and fanout, top | Liberty's and the SDC's limits | 1 pin over: fanout23154/X at 301.3 fF against 300 fF; the likelihood table's read pins within 64 fF | R12, sign-off electrical | open (pending) |
-| Slice utilization (specification's definition) | 52% within two points | 51.9% routed | [R9](runs/r09_top_center_strip.rst), check-layout | met |
+| Slice utilization (specification's definition) | 52% within two points | 51.94% routed | [R14](runs/r14_slice_tm2_fill.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 | R8, sign-off antenna | met |
 | Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10); the R13 slice with a diode beside each SRAM input: 0 markers on its own GDS | R12, sign-off antenna; R10 and R13, check-antenna | open (pending) |
@@ -78,8 +84,8 @@ from the flow of commit 54fff0d.
 | Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.41% | R9, R11, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.44%, farthest 156.6 um | R9, R11, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | slice alone: every rule but TopMetal2 (TM2.c), which the top's straps supply (R9); R14 adds TopMetal2 fill to the slice, about 30% of its area, not yet judged; whole chip: every rule passes (R10) | R9, R10, sign-off drc | open (pending, slice) |
-| DRC and LVS, slice | no violation | LVS passes; DRC: TM2.c only | R9, sign-off | open (pending) |
+| Metal and front-end fill, density | the kit's density rules | slice alone: every rule passes, TM2.c with TopMetal2 fill at 30.4% (R14); whole chip: every rule passes (R10, before the slice's TopMetal2 fill) | R14 and R10, sign-off drc | met at the slice; the top is to be checked again |
+| DRC and LVS, slice | no violation | LVS 10 of 10; DRC: every rule passes, the one failed item being the stale pending row for TM2.c (now removed) | [R14](runs/r14_slice_tm2_fill.rst), sign-off | open until a run without the row |
 | DRC and LVS, top | no violation | R10: DRC 0 markers, LVS matches every net, device and port of the top, the slices not vouched for; R12: both runs were cut off with the machine and gave no result | R10, sign-off drc and lvs | open |
 | Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
