@@ -38,23 +38,22 @@ ci: model-test
 
 # Both levels from a clean checkout to filled GDS, then the sign-off command and the project's own
 # checks. Every check runs even when an earlier one fails, so that each miss is measured; the
-# target fails if any of them did. The slice's sign-off runs while the top is built on its views.
+# target fails if any of them did. The slice's sign-off runs while the top is built on its views;
+# the top's starts once both have ended, since its lvs takes the slices from the slice's report.
+# Each full run writes its figures to runs/signoff.csv (--record), so that the figures of record
+# are those of the last full build.
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 signoff-tkp_slice signoff-tkp_top || status=1; \
+	$(MAKE) -k -j 2 signoff-tkp_slice final-tkp_top || status=1; \
+	signoff run signoff/tkp_top.toml -j 12 --record || status=1; \
 	for check in check-scan check-reset check-flat check-layout check-antenna; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: signoff-tkp_slice signoff-tkp_top
-# Each full run writes its figures to runs/signoff.csv (--record), so that the figures of record
-# are those of the last full build. The top's run starts when its build has freed the cores.
+.PHONY: signoff-tkp_slice
 signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
 	signoff run signoff/tkp_slice.toml -j 3 --record
-
-signoff-tkp_top: final-tkp_top
-	signoff run signoff/tkp_top.toml -j 12 --record
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
 # -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round

@@ -125,7 +125,8 @@ check. `make cases` regenerates `tests/cases/` from the model, `make place-tkp_s
 `make place-tkp_top` run the flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice views-final-tkp_slice` first).
 
 `make signoff` builds both levels to filled GDS, runs `signoff run --record` at the slice
-(-j 3) while the top is built on its views, then at the top (-j 12), and then the project's own
+(-j 3) while the top is built on its views, then at the top (-j 12) once both have ended, since
+the top's lvs takes the slices from the slice's report, and then the project's own
 checks (`check-scan`, `check-reset`, `check-flat`, `check-layout`, `check-antenna`). Every one of
 them runs even when an earlier one fails, and the target fails if any did. The slice takes about
 80 minutes to build and the top about four hours at its twelve threads; a stage whose inputs have
