@@ -428,7 +428,14 @@ def slice_tracks(fit_entries, seed):
         extra, limit = quality_edge(quality_rng, lane, index)
         script.writes(stim.cursor - 40, [(tkp.SLICE_RSS_LIMIT, limit)])
         script.event(event_raw([], quality_rng, extra=extra), gap_after=100)
-    script.writes(stim.cursor - 40, [(tkp.SLICE_RSS_LIMIT, 255)])
+
+    # Steep falling joins at the quality limit, two and three hits in two bins
+    script.writes(stim.cursor - 40, [(tkp.SLICE_MIN_HITS, 2)])
+    steep_lane = dict(lane, min_hits=2)
+    for extra, limit in steep_edges(random.Random(seed + 3), steep_lane):
+        script.writes(stim.cursor - 40, [(tkp.SLICE_RSS_LIMIT, limit)])
+        script.event(event_raw([], rng, noise=0, extra=extra), gap_after=100)
+    script.writes(stim.cursor - 40, [(tkp.SLICE_RSS_LIMIT, 255), (tkp.SLICE_MIN_HITS, 4)])
 
     # Every candidate kept with every count modulo 8
     for extra in contest_spikes(fit_entries):
@@ -560,6 +567,71 @@ def quality_edge(rng, lane, index):
         margin = fit.residual - limit * step
         if 1 <= limit <= 255 and (0 < margin < width if index % 2 == 0 else -width < margin < 0):
             return extra, limit
+
+
+STEEP_BITS = 8
+
+
+def steep_spikes(rng, pads, shape):
+    """Spikes of one join that falls by more than four pads from bin t to bin t + 1: the upper entry's
+    last pad in bin t and the lower entry's first pad in bin t + 1, each with a second hit two pads in
+    (shape 0 and 1) or alone (shape 2)."""
+    low, high = pads
+    time_bin = rng.randrange(tkp.BINS - 1)
+    extra = {(time_bin, high): rng.randrange(400, 1024), (time_bin, high - 1): rng.randrange(60, 200),
+             (time_bin + 1, low): rng.randrange(400, 1024), (time_bin + 1, low + 1): rng.randrange(60, 250)}
+    if high + 1 < tkp.PADS:
+        extra[(time_bin, high + 1)] = rng.randrange(0, 300)
+    if low > 0:
+        extra[(time_bin + 1, low - 1)] = rng.randrange(0, 60)
+    if shape == 0:
+        extra[(time_bin + 1, low + 2)] = rng.randrange(400, 1024)
+    elif shape == 1:
+        extra[(time_bin, high - 2)] = rng.randrange(400, 1024)
+    return extra
+
+
+def steep_edges(rng, lane, count=10, tries=400):
+    """Steep falling joins whose E lies just above (even index) or below (odd index) the limit of some
+    rss_limit; returns (spikes, rss_limit) for each event.
+
+    Their fine slopes bf lie below -32768, so the residual's product Bn * bf uses the top bits of bf.
+    Each event is the draw that adds most to what is still missing: each of the low STEEP_BITS bits of
+    Bn set in a dropped fit and clear in a kept one. FIT_ENTRIES above 8 may leave no entry pair wide
+    enough for such a slope, and then there are no events.
+    """
+    pads = entry_pads(lane["fit_entries"])
+    pairs = [(pads[e][0], pads[e + 1][-1]) for e in range(len(pads) - 1) if pads[e + 1][-1] - pads[e][0] >= 5]
+    missing = {(dropped, bit) for dropped in (True, False) for bit in range(STEEP_BITS)}
+    events = []
+    for index in range(count):
+        if not pairs or not missing:
+            break
+        dropped = index % 2 == 0
+        best = None
+        for _try in range(tries):
+            extra = steep_spikes(rng, rng.choice(pairs), rng.randrange(3))
+            fits = known_fits(event_raw([], rng, noise=0, extra=extra), lane)
+            if len(fits) != 1 or fits[0][0].first == fits[0][0].last:
+                continue
+            candidate, fit = fits[0]
+            if fit.fine_slope >= -32768:
+                continue
+            step = candidate.sums.n << 8
+            limit = fit.residual // step + (0 if dropped else 1)
+            if not 0 <= limit <= 255 or (fit.residual > limit * step) != dropped:
+                continue
+            sums = candidate.sums
+            slope_numerator = sums.n * sums.sty - sums.st * sums.sy
+            gained = {(dropped, bit) for bit in range(STEEP_BITS)
+                      if (slope_numerator >> bit) & 1 == dropped} & missing
+            if best is None or len(gained) > len(best[2]):
+                best = (extra, limit, gained)
+        if best is None:
+            break
+        events.append(best[:2])
+        missing -= best[2]
+    return events
 
 
 def contest_spikes(fit_entries):
