@@ -31,7 +31,24 @@ set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 # Extracted loads came out up to 22 fF over the SDC's 300 fF and 9 fF over the likelihood table's
 # 64 fF at its read data pins after the last reroute (run R10), so the loads get a margin here.
+# repair_design stops (RSZ-3006) where it would put a buffer in front of a dont_touch cell's pin,
+# as at the SCE pin of a clock gate on the scan enable's tree (run R15). Nets into dont_touch
+# cells are held while it runs, and their slew and load are judged at sign-off.
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held_nets] nets into dont_touch cells held during repair_design"
 repair_design -cap_margin 15 -slew_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
