@@ -289,3 +289,23 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router); every rule of the kit's decks
      - 950,766
+   * - `R15 <r15_make_signoff.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - R14's database and GDS: full sign-off run, SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,766
+   * - `R15 <r15_make_signoff.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - on the R14 slice: detailed routing, ECO round (in progress)
+     - -0.079 (extracted, before the ECO round)
+     - -0.189
+     - -0.143 (fast, before the ECO round)
+     - 0
+     - 0 (router)
+     - --

@@ -1,0 +1,102 @@
+R15: make signoff on the R14 slice, and the top's routing stage
+================================================================
+
+``make signoff`` of commit 5a08928 ran on the build folder of R14. Every slice stage and the top's
+stages up to global routing were found unchanged by their digests (flow of commit 5a08928, RTL of
+commits 6c91c91 and 13e2bcf), so the slice's sign-off ran beside the top's detailed routing.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/tkp_slice.toml -j 3 --record`` on the R14 database and GDS took 101
+minutes and passed:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 5914 s
+   PASS  lvs          10 of 10 items passed, 1466 s
+   PASS  slack        42 of 42 items passed, 1639 s
+   PASS  mutants      2 of 2 items passed, 6040 s
+   figures: ... power_mw=52.21 period_ns=8.333 setup_slack_ns=0.22101 hold_slack_ns=0.013202
+   SIGNOFF PASS tkp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its notes say what the command left out or estimated: equivalence compares with scan_en and
+test_mode at 0, and 11 of 20,311 compare points (u_hit_finder.found_charge3[10] and ten more)
+rest on 20,000 random cycles rather than a proof; the event buffers are black boxes to lvs; the
+extraction deck is nominal only. The figures in runs/signoff.csv are those of R14, which this run
+wrote again unchanged.
+
+Three mutants of the slice's draw survived this run. A steeper case now kills survivor 22 (a bit
+of the solver's residual product that only matters for slopes below -32768, which no case had):
+slice/tracks gained four events of steep joins either side of the quality limit (commit 5592286).
+``signoff run --only lock,design,bench,mutants`` on that commit caught 28 of 30 in the main draw
+and 20 of 20 in control logic. Survivors 11 and 12 cannot be shown at the slice's ports by any
+legal stimulus:
+
+* 11 clocks port A of event buffer 1 on the falling edge, so each word is written half a cycle
+  early from the same registered address and data. Only a port-B read of the same word at that
+  edge could see it, and every word is read more than 200 cycles after it is written.
+* 12 loads the pedestal of pad 8 half a cycle early. Only a sample of pad 8 in the cycle of the
+  register write's data byte would see it, and writes during an open event are undefined in the
+  interface document. A read-back comes two cycles or more after the data byte.
+
+The slice's bench changed after the sign-off run, so the run above used the earlier slice/tracks.
+
+Top: detailed routing
+---------------------
+
+The top is built on the R14 slice's views at twelve threads. Its grid script lays the TopMetal2
+straps over the slices with the core grid's TopVia2 array at each crossing of a slice's TopMetal1
+pin strap of the same net:
+
+.. code-block:: none
+
+   TopMetal2 VDD: 34 straps across the slices, 5440 vias to their TopMetal1 pins      (3_pdn)
+   TopMetal2 VSS: 34 straps across the slices, 5504 vias to their TopMetal1 pins
+   TopMetal2: every strap 3 um or more from the 272 rows of slice fill
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   slack 4_place slow setup: worst 0.302 ns, total negative 0.000 ns
+   slack 5_1_cts slow setup: worst -0.568 ns, total negative -11.270 ns
+   slack 5_1_cts fast hold: worst -0.038 ns, total negative -0.038 ns
+   Total          1938905        409842           21.14%             0 /  0 /  0   (6_1_grt)
+   [INFO GRT-0015] Inserted 40 diodes.
+   slack 6_1_grt slow setup: worst -0.091 ns, total negative -0.144 ns
+   slack 6_1_grt fast hold: worst 0.068 ns, total negative 0.000 ns
+
+Detailed routing took 214 minutes, against 63 in R13. The first pass ended clean after 66
+minutes and the first antenna round (26 diodes) after 12 more. The second round's reroute then
+ran three guides-tile iterations of 33, 43 and 44 minutes, each on one thread, which left 42, 37
+and 37 markers on Metal4 and TopMetal1; the stubborn-tile iteration after them cleared 30 of them
+in 39 seconds on twelve threads, and the stage ended with 0 markers and 0 antenna violations:
+
+.. code-block:: none
+
+   [INFO DRT-0195] Start 5th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0267] cpu time = 00:43:29, elapsed time = 00:43:44, ...
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0267] cpu time = 00:03:59, elapsed time = 00:00:39, ...
+   [INFO ANT-0002] Found 0 net violations.
+   detailed routing: 0 violations
+
+The router's marker report for that round was not written (it writes one every ten
+iterations), so the markers' places were not read. A run of the stage with one antenna round,
+started beside it as a fallback, was stopped once this one had ended.
+
+The ECO round then stopped in repair_design at RSZ-3006, as the patch round of R13 had: at its
+15% load margin it would have buffered the SCE pin of u_readout_fifo.u_storage_gate, which is
+dont_touch once the tree is built. The ECO round now holds the nets into dont_touch cells while
+repair_design runs, as the patch round does (commit add4f33, 718 nets held), and was run again:
+
+.. code-block:: none
+
+   slack routed slow setup: worst -0.079 ns, total negative -0.189 ns      (6_3_eco, extracted)
+   slack routed slow hold: worst -0.283 ns, total negative -3.207 ns
+   slack routed fast hold: worst -0.143 ns, total negative -3.097 ns
+   eco: 718 nets into dont_touch cells held during repair_design
+   slack scan_ports_after_repair slow setup: worst 0.035 ns, total negative 0.000 ns
+   slack scan_ports_after_repair fast hold: worst 0.080 ns, total negative 0.000 ns
+   eco: 26 spare clusters added for reach
+   eco: wires of 39086 nets cleared

@@ -24,36 +24,26 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-The design is **not signed off**, and `make signoff` has not yet run to its end from a clean
-checkout. The top's last complete build and sign-off run are those of run R12, on the slice of
-run R9.
+The design is **not signed off**. The slice is: its full `signoff run` on the database and GDS of
+run R14 gave SIGNOFF PASS (run R15, 29 checks passed, drc and lvs included). The top's last
+complete build and sign-off run are those of run R12, on the slice of run R9, and `make signoff`
+has not yet run to its end at the top.
 
-The machine was replaced before this round of work, and the build folder started empty. Both
-levels were built again (run R13) with a diode beside every SRAM input that logic drives and a
-slice grid that carried TopMetal2 straps for the kit's TopMetal2 density (TM2.c). The slice's
-sign-off run then failed routing:top_supply_layer, since the requirements keep the slice's grid
-on TopMetal1 and its locked limits set its top supply layer to TopMetal1. The straps are not
-kept.
+The slice of R14 has the power grid of R12 (TopMetal1 straps as its supply pins) and TopMetal2
+fill in 8 um bands between the places of the top's straps (30.4% of its area), which its abstract
+gives as obstructions. A diode stands beside every SRAM input that logic drives, and the strict
+antenna deck finds no marker in its GDS. Setup +0.221 ns, hold +0.013 ns, utilization 51.94%.
 
-The slice of run R14 has the grid of R12 and TopMetal2 fill in 8 um bands between the places of
-the top's straps (30.4% of its area), which its abstract gives as obstructions. Its full
-`signoff run` passed every check but one item: drc passed every rule of the kit's decks, TM2.c
-included, and failed only the pending row for TM2.c, which had nothing left to excuse. The row is
-removed; the run has not been repeated without it, so the slice has no SIGNOFF PASS yet. Setup
-+0.221 ns, hold +0.013 ns, utilization 51.94%, and the strict antenna deck finds no marker where
-R10 found two gates at 235.5.
-
-The top's grid script now lays the TopMetal2 straps over the slices itself, with vias to their
-TopMetal1 pins, since pdngen cuts its straps at any block with TopMetal2 in its abstract. The top
-of R13 (on the slice with straps, kept as a trial of the flow from a clean start at twelve
-threads) stopped in its patch round at RSZ-3006, which the patch round's wider margins caused;
-with the nets into dont_touch cells held during repair_design, the round ran again on the same
-database and ended at setup +0.103 ns, hold +0.057 ns (fast), no router violation and no antenna
-violation. The top on the R14 slice was started from synthesis in this session and had reached
-detailed routing (global route: setup -0.091 ns, hold +0.068 ns) when this was written; its
-build, its sign-off and the project's checks on it are what remains for issue 3. A full build
-takes about four hours at the top and its sign-off about four more on this machine, more than
-one working session. `signoff/pending` lists each known miss with its figure.
+The top on the R14 slice was built again by `make signoff` (run R15). Its detailed routing
+ended clean but took 214 minutes, most of them in three single-thread guides-tile iterations of
+the second antenna round. Its ECO round stopped at RSZ-3006 (a buffer in front of a dont_touch
+clock gate's pin, which its 15% load margin asked for); with the nets into dont_touch cells held
+during repair_design, as in the patch round, it was run again and was in its antenna rounds when
+this was written (extracted before it: setup -0.079 ns, hold -0.143 ns at the fast corner). The
+top's patch round, fill, final files, its sign-off run and the project's checks on it remain to
+be run; `check-reset` passed on this commit. A full build takes five to six hours at the top and
+its sign-off about four more on this machine, more than one working session. `signoff/pending`
+lists each known miss with its figure.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
 that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
@@ -72,22 +62,22 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs), RTL of 13e2bcf | met |
 | Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst), sign-off slack | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst) build, [R15](runs/r15_make_signoff.rst) sign-off slack | met |
 | Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
 | Setup and hold after routing, top | no negative slack | setup +0.121 ns, hold +0.221 ns (slow) and +0.040 ns (fast), both modes; sign-off slack 39 of 39 | [R12](runs/r12_top_patch.rst), sign-off slack | met |
 | Slew, load and fanout, top | Liberty's and the SDC's limits | 1 pin over: fanout23154/X at 301.3 fF against 300 fF; the likelihood table's read pins within 64 fF | R12, sign-off electrical | open (pending) |
 | Slice utilization (specification's definition) | 52% within two points | 51.94% routed | [R14](runs/r14_slice_tm2_fill.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
-| Antenna, slice | zero | 0 | R8, sign-off antenna | met |
+| Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R15, sign-off antenna; R14, check-antenna | met |
 | Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10); the R13 slice with a diode beside each SRAM input: 0 markers on its own GDS | R12, sign-off antenna; R10 and R13, check-antenna | open (pending) |
-| Static IR drop, slice | 0.6% | 0.03% (0.36 mV at 52.8 mW) | R8, sign-off ir | met |
+| Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R15, sign-off ir | met |
 | Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.41% | R9, R11, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.44%, farthest 156.6 um | R9, R11, check-layout | met |
 | Metal and front-end fill, density | the kit's density rules | slice alone: every rule passes, TM2.c with TopMetal2 fill at 30.4% (R14); whole chip: every rule passes (R10, before the slice's TopMetal2 fill) | R14 and R10, sign-off drc | met at the slice; the top is to be checked again |
-| DRC and LVS, slice | no violation | LVS 10 of 10; DRC: every rule passes, the one failed item being the stale pending row for TM2.c (now removed) | [R14](runs/r14_slice_tm2_fill.rst), sign-off | open until a run without the row |
+| DRC and LVS, slice | no violation | DRC 3 of 3, every rule of the kit's decks (TM2.c included); LVS 10 of 10 | R15, sign-off drc and lvs on the R14 GDS | met |
 | DRC and LVS, top | no violation | R10: DRC 0 markers, LVS matches every net, device and port of the top, the slices not vouched for; R12: both runs were cut off with the machine and gave no result | R10, sign-off drc and lvs | open |
-| Mutants, slice | 26 of 30 and 14 of 20 | passes | R8, sign-off mutants | met |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at commit 5592286 (27 of 30 in the sign-off run before it); survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R15, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
 | Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's with its slices (20 chains, R11) | check-scan | met |
