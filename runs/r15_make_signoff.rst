@@ -100,3 +100,17 @@ repair_design runs, as the patch round does (commit add4f33, 718 nets held), and
    slack scan_ports_after_repair fast hold: worst 0.080 ns, total negative 0.000 ns
    eco: 26 spare clusters added for reach
    eco: wires of 39086 nets cleared
+   detailed routing: 0 violations                                   (after two antenna rounds)
+   slack 6_3_eco slow setup: worst 0.969 ns, total negative 0.000 ns        (route estimate)
+   eco: 39 read registers moved to their pins                               (6_4_patch)
+   slack routed slow setup: worst -0.791 ns, total negative -5.112 ns       (extracted)
+   slack routed slow hold: worst 0.185 ns, total negative 0.000 ns
+   slack routed fast hold: worst 0.078 ns, total negative 0.000 ns
+   eco: 718 nets into dont_touch cells held during repair_design
+   slack repaired slow setup: worst 0.117 ns, total negative 0.000 ns
+   slack repaired fast hold: worst 0.078 ns, total negative 0.000 ns
+   eco: 1548 nets to route again, 1379 of them had wires
+
+The ECO round took 76 minutes. After its full reroute the extracted setup read -0.791 ns, worse
+than R13's -0.247 ns at the same point; the patch round's repair brought its own estimate to
++0.117 ns, and its reroute of the 1,548 nets that it changed then ran.

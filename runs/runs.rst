@@ -302,7 +302,7 @@ standard-cell area without fill and decap.
    * - `R15 <r15_make_signoff.rst>`_
      - tkp_top
      - 13e2bcf
-     - on the R14 slice: detailed routing, ECO round (in progress)
+     - on the R14 slice: detailed routing, ECO and patch rounds (in progress)
      - -0.079 (extracted, before the ECO round)
      - -0.189
      - -0.143 (fast, before the ECO round)

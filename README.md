@@ -38,12 +38,13 @@ The top on the R14 slice was built again by `make signoff` (run R15). Its detail
 ended clean but took 214 minutes, most of them in three single-thread guides-tile iterations of
 the second antenna round. Its ECO round stopped at RSZ-3006 (a buffer in front of a dont_touch
 clock gate's pin, which its 15% load margin asked for); with the nets into dont_touch cells held
-during repair_design, as in the patch round, it was run again and was in its antenna rounds when
-this was written (extracted before it: setup -0.079 ns, hold -0.143 ns at the fast corner). The
-top's patch round, fill, final files, its sign-off run and the project's checks on it remain to
-be run; `check-reset` passed on this commit. A full build takes five to six hours at the top and
-its sign-off about four more on this machine, more than one working session. `signoff/pending`
-lists each known miss with its figure.
+during repair_design, as in the patch round, it ran again and routed clean. Extracted after it,
+setup read -0.791 ns; the patch round's repair brought its own estimate to +0.117 ns, with hold
+at +0.078 ns (fast), and its reroute was running when this was written. The top's fill, final
+files, its sign-off run and the project's checks on it remain to be run; `check-reset` passed on
+this commit. A full build takes about six hours at the top and its sign-off about four more on
+this machine, more than one working session. `signoff/pending` lists each known miss with its
+figure.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
 that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
