@@ -114,3 +114,14 @@ repair_design runs, as the patch round does (commit add4f33, 718 nets held), and
 The ECO round took 76 minutes. After its full reroute the extracted setup read -0.791 ns, worse
 than R13's -0.247 ns at the same point; the patch round's repair brought its own estimate to
 +0.117 ns, and its reroute of the 1,548 nets that it changed then ran.
+
+.. code-block:: none
+
+   detailed routing: 0 violations                                   (6_5_reroute, 39 minutes)
+   [INFO ANT-0002] Found 0 net violations.                          (after one antenna round)
+   slack rerouted slow setup: worst 0.052 ns, total negative 0.000 ns
+   slack rerouted slow hold: worst 0.199 ns, total negative 0.000 ns
+   slack rerouted fast hold: worst 0.074 ns, total negative 0.000 ns
+
+The patch round's reroute met setup and hold on its own extraction, with no router violation
+and no antenna violation by the router's count.

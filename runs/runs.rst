@@ -302,10 +302,10 @@ standard-cell area without fill and decap.
    * - `R15 <r15_make_signoff.rst>`_
      - tkp_top
      - 13e2bcf
-     - on the R14 slice: detailed routing, ECO and patch rounds (in progress)
-     - -0.079 (extracted, before the ECO round)
-     - -0.189
-     - -0.143 (fast, before the ECO round)
+     - on the R14 slice: detailed routing, ECO and patch rounds
+     - +0.052 (extracted, after the patch round)
      - 0
-     - 0 (router)
+     - +0.074 (fast)
+     - 0
+     - 0 (router), 0 antenna (router)
      - --

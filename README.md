@@ -40,9 +40,10 @@ the second antenna round. Its ECO round stopped at RSZ-3006 (a buffer in front o
 clock gate's pin, which its 15% load margin asked for); with the nets into dont_touch cells held
 during repair_design, as in the patch round, it ran again and routed clean. Extracted after it,
 setup read -0.791 ns; the patch round's repair brought its own estimate to +0.117 ns, with hold
-at +0.078 ns (fast), and its reroute was running when this was written. The top's fill, final
-files, its sign-off run and the project's checks on it remain to be run; `check-reset` passed on
-this commit. A full build takes about six hours at the top and its sign-off about four more on
+at +0.078 ns (fast), and after its reroute the extracted slack is +0.052 ns of setup and
++0.074 ns of hold (fast), with no router or antenna violation. The top's fill and final files
+were being written when this was written; its sign-off run and the project's checks on it remain
+to be run, and `check-reset` passed on this commit. A full build takes about six hours at the top and its sign-off about four more on
 this machine, more than one working session. `signoff/pending` lists each known miss with its
 figure.
 
