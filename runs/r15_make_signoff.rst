@@ -125,3 +125,23 @@ than R13's -0.247 ns at the same point; the patch round's repair brought its own
 
 The patch round's reroute met setup and hold on its own extraction, with no router violation
 and no antenna violation by the router's count.
+
+Fill and final files followed (fill: 570,553 metal shapes; 48,154 removed from the slices'
+outlines). The final timing on the filled database, one corner a session:
+
+.. code-block:: none
+
+   func  slow   setup: worst 0.052 ns    hold: worst 0.199 ns
+   func  fast   setup: worst 2.989 ns    hold: worst 0.074 ns
+   shift slow   setup: worst 0.313 ns    hold: worst 0.199 ns
+   shift fast   setup: worst 5.037 ns    hold: worst 0.074 ns
+
+The top's stage times: detailed routing 214 minutes, ECO round 76, patch round 2, its reroute
+39, and about 8 for fill, final files and timing.
+
+Top sign-off and the project's checks
+-------------------------------------
+
+``signoff run signoff/tkp_top.toml -j 12 --record`` and check-layout, check-scan, check-flat and
+check-antenna were started on this build at the end of the working session. Their results are
+not in this record.

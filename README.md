@@ -14,8 +14,8 @@ The routed slice of run R14 (event buffers in the west, logic in the east).
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed top of run R12 after its patch round: four slices in a row, the center strip with the
-geometry table at the north edge and the likelihood table in its middle.
+The routed and filled top of run R15 on the R14 slice: four slices in a row, the center strip
+with the geometry table at the north edge and the likelihood table in its middle.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review table in
@@ -41,9 +41,11 @@ clock gate's pin, which its 15% load margin asked for); with the nets into dont_
 during repair_design, as in the patch round, it ran again and routed clean. Extracted after it,
 setup read -0.791 ns; the patch round's repair brought its own estimate to +0.117 ns, with hold
 at +0.078 ns (fast), and after its reroute the extracted slack is +0.052 ns of setup and
-+0.074 ns of hold (fast), with no router or antenna violation. The top's fill and final files
-were being written when this was written; its sign-off run and the project's checks on it remain
-to be run, and `check-reset` passed on this commit. A full build takes about six hours at the top and its sign-off about four more on
++0.074 ns of hold (fast), with no router or antenna violation. Its filled database, GDS and final
+timing were written (setup +0.052 ns in the functional mode and +0.313 ns in shift, hold +0.074 ns
+at the fast corner in both). The top's sign-off run and the project's checks on it were started
+on that build when this was written and have no result here; `check-reset` passed on this
+commit. A full build takes about six hours at the top and its sign-off about four more on
 this machine, more than one working session. `signoff/pending` lists each known miss with its
 figure.
 
