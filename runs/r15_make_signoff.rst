@@ -143,5 +143,15 @@ Top sign-off and the project's checks
 -------------------------------------
 
 ``signoff run signoff/tkp_top.toml -j 12 --record`` and check-layout, check-scan, check-flat and
-check-antenna were started on this build at the end of the working session. Their results are
-not in this record.
+check-antenna were started on this build at the end of the working session. Only check-layout
+had ended when this record was written:
+
+.. code-block:: none
+
+   CHECK layout_tkp_top_channel_0_1_um 20.00 <=20 PASS
+   CHECK layout_tkp_top_channel_2_3_um 20.00 <=20 PASS
+   CHECK layout_tkp_top_decap_share_pct 5.39 >=5 PASS
+   CHECK layout_tkp_top_spare_share_pct 2.44 >=1.5 PASS
+   CHECK layout_tkp_top_spare_distance_um 156.63 <=200 PASS
+
+The sign-off run and the other three checks have no result in this record.

@@ -43,9 +43,9 @@ setup read -0.791 ns; the patch round's repair brought its own estimate to +0.11
 at +0.078 ns (fast), and after its reroute the extracted slack is +0.052 ns of setup and
 +0.074 ns of hold (fast), with no router or antenna violation. Its filled database, GDS and final
 timing were written (setup +0.052 ns in the functional mode and +0.313 ns in shift, hold +0.074 ns
-at the fast corner in both). The top's sign-off run and the project's checks on it were started
-on that build when this was written and have no result here; `check-reset` passed on this
-commit. A full build takes about six hours at the top and its sign-off about four more on
+at the fast corner in both). check-layout passed on it (decap 5.39%, spares 2.44%, farthest
+156.6 um, channels 20 um). The top's sign-off run and the other checks on it were started when
+this was written and have no result here; `check-reset` passed on this commit. A full build takes about six hours at the top and its sign-off about four more on
 this machine, more than one working session. `signoff/pending` lists each known miss with its
 figure.
 
@@ -76,8 +76,8 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10); the R13 slice with a diode beside each SRAM input: 0 markers on its own GDS | R12, sign-off antenna; R10 and R13, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R15, sign-off ir | met |
 | Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
-| Decap | at least 5% of cell area | slice 5.47%, top 5.41% | R9, R11, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.44%, farthest 156.6 um | R9, R11, check-layout | met |
+| Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R14, R15, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.44%, farthest 156.6 um | R14, R15, check-layout | met |
 | Metal and front-end fill, density | the kit's density rules | slice alone: every rule passes, TM2.c with TopMetal2 fill at 30.4% (R14); whole chip: every rule passes (R10, before the slice's TopMetal2 fill) | R14 and R10, sign-off drc | met at the slice; the top is to be checked again |
 | DRC and LVS, slice | no violation | DRC 3 of 3, every rule of the kit's decks (TM2.c included); LVS 10 of 10 | R15, sign-off drc and lvs on the R14 GDS | met |
 | DRC and LVS, top | no violation | R10: DRC 0 markers, LVS matches every net, device and port of the top, the slices not vouched for; R12: both runs were cut off with the machine and gave no result | R10, sign-off drc and lvs | open |
