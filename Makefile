@@ -67,8 +67,12 @@ $(BUILD)/tkp_top/6_5_reroute.odb: $(BUILD)/tkp_top/6_4_patch.odb flow/scripts/ec
   flow/scripts/extract.tcl flow/scripts/markers.tcl flow/scripts/slack.tcl
 	$(call stage,6_5_reroute,env STAGE_INPUT=6_4_patch.odb $(OPENROAD) flow/scripts/eco_route.tcl)
 
-$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_5_reroute.odb
-$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_5_reroute.odb
+# TopMetal2 rows that cross the slices' edges, which the grid stage leaves in pieces (run R15)
+$(BUILD)/tkp_top/6_6_straps.odb: $(BUILD)/tkp_top/6_5_reroute.odb flow/scripts/eco_straps_tkp_top.tcl
+	$(call stage,6_6_straps,env STAGE_INPUT=6_5_reroute.odb $(OPENROAD) flow/scripts/eco_straps_tkp_top.tcl)
+
+$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_6_straps.odb
+$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_6_straps.odb
 
 .PHONY: patch-tkp_top
 patch-tkp_top: $(BUILD)/tkp_top/6_5_reroute.odb
