@@ -68,14 +68,14 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,825 cells (4,100 flops) | R8, sign-off size | planned size corrected in the specification |
 | Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst) build, [R15](runs/r15_make_signoff.rst) sign-off slack | met |
 | Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
-| Setup and hold after routing, top | no negative slack | setup +0.121 ns, hold +0.221 ns (slow) and +0.040 ns (fast), both modes; sign-off slack 39 of 39 | [R12](runs/r12_top_patch.rst), sign-off slack | met |
-| Slew, load and fanout, top | Liberty's and the SDC's limits | 1 pin over: fanout23154/X at 301.3 fF against 300 fF; the likelihood table's read pins within 64 fF | R12, sign-off electrical | open (pending) |
+| Setup and hold after routing, top | no negative slack | setup +0.052 ns (func) and +0.313 ns (shift), hold +0.199 ns (slow) and +0.074 ns (fast), final timing; sign-off slack 39 of 39 | [R15](runs/r15_make_signoff.rst), final timing and sign-off slack (run without drc and lvs results) | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | every pin within them: electrical passes every item, and the two rows of R12's 301.3 fF pin no longer apply | R15, sign-off electrical | met |
 | Slice utilization (specification's definition) | 52% within two points | 51.94% routed | [R14](runs/r14_slice_tm2_fill.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R15, sign-off antenna; R14, check-antenna | met |
-| Antenna, top | zero | 1 net by the sign-off command and the router (rd_data[3], ratio 200.70 against 200, R12); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice, on event buffer 0's A_ADDR[4] net (R10); the R13 slice with a diode beside each SRAM input: 0 markers on its own GDS | R12, sign-off antenna; R10 and R13, check-antenna | open (pending) |
+| Antenna, top | zero | 0 nets by the sign-off command (the slices' inputs are not checked by it, for want of ANTENNAGATEAREA in the abstract); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice in R10, and 0 markers in the R14 slice's own GDS; the top of R15 not yet read with it | R15, sign-off antenna; R10 and R14, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R15, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.07%, VSS 0.10% at 250.4 mW (the four slices at 52.2 mW each), sources at five taps on each of the 37 TopMetal2 straps of a net | R10 after the ECO round, sign-off ir | met |
+| Static IR drop, top | 1.0% | VDD 0.07% (0.80 mV) at the five taps of each TopMetal2 strap; VSS not measured: a tap lay on no wire, where the grid had left one strap row in pieces (now laid again by a stage after routing, not yet checked) | R15, sign-off ir | open |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R14, R15, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.44%, farthest 156.6 um | R14, R15, check-layout | met |
 | Metal and front-end fill, density | the kit's density rules | slice alone: every rule passes, TM2.c with TopMetal2 fill at 30.4% (R14); whole chip: every rule passes (R10, before the slice's TopMetal2 fill) | R14 and R10, sign-off drc | met at the slice; the top is to be checked again |
@@ -84,7 +84,7 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at commit 5592286 (27 of 30 in the sign-off run before it); survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R15, sign-off mutants | met |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | CI | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's with its slices (20 chains, R11) | check-scan | met |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's final netlist with its slices (20 chains) | R15, check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | check-reset | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.121 ns (slow); hold +0.093 ns (slow), +0.040 ns (typical), +0.008 ns (fast, inside a slice at an event buffer's write data), both modes | R12, check-flat | met |
 
