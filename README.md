@@ -86,7 +86,7 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
 | Scan shift through every chain | every chain | every chain passes: the slice's final netlist (R6) and the routed top's final netlist with its slices (20 chains) | R15, check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.121 ns (slow); hold +0.093 ns (slow), +0.040 ns (typical), +0.008 ns (fast, inside a slice at an event buffer's write data), both modes | R12, check-flat | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.052 ns (func, slow); hold -0.006 ns (func, fast, slice 2's sample register smp_pad_q[3]) and -0.016 ns (shift, fast; -0.001 ns typical, the readout FIFO's storage[288] scan input); every other corner and mode met | R15, check-flat | open (pending) |
 
 ## Layout of the repository
 
