@@ -142,16 +142,59 @@ The top's stage times: detailed routing 214 minutes, ECO round 76, patch round 2
 Top sign-off and the project's checks
 -------------------------------------
 
-``signoff run signoff/tkp_top.toml -j 12 --record`` and check-layout, check-scan, check-flat and
-check-antenna were started on this build at the end of the working session. Only check-layout
-had ended when this record was written:
+``signoff run signoff/tkp_top.toml -j 12 --record`` ran on this build for 32 minutes and was then
+stopped, since its drc and lvs take about four hours at the top and the database was to change
+(below). Every group but drc and lvs had ended:
 
 .. code-block:: none
 
-   CHECK layout_tkp_top_channel_0_1_um 20.00 <=20 PASS
-   CHECK layout_tkp_top_channel_2_3_um 20.00 <=20 PASS
-   CHECK layout_tkp_top_decap_share_pct 5.39 >=5 PASS
-   CHECK layout_tkp_top_spare_share_pct 2.44 >=1.5 PASS
-   CHECK layout_tkp_top_spare_distance_um 156.63 <=200 PASS
+   PASS  lock, design, size, placement, bench, structure, grid, parasitics, crossings, rtl,
+         slack (39 of 39), corners, equiv, macros, coverage, clocks, constrained, exceptions,
+         sdc, gatesim, power, routing, mutants
+   FAIL  antenna      1 of 2 items passed
+         fail pending/nets: nothing fails under the pending row tkp_top:antenna:nets: remove the row
+         note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of tkp_slice
+   FAIL  electrical   19 of 21 items passed
+         fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row ...
+         fail pending/capacitance/shift/slow_1p08V_125C: nothing fails under the pending row ...
+   ERROR ir           1 of 2 items passed
+         error drop/VSS: power.sources: ['TopMetal2', 762.99, 1457.56] lies on no wire of VSS
+   VDD: Worstcase IR drop: 7.96e-04 V, Percentage drop: 0.07 %           (ir/VDD.log)
 
-The sign-off run and the other three checks have no result in this record.
+The three pending rows from R12 had nothing left under them and are removed. The top's mutants
+check passed with the survivors that the README lists (2, 22, 24, 25 and 103).
+
+The VSS drop check could not run: one of its supply taps lies on no wire. The grid stage lays
+again only the TopMetal2 rows that lie within the slices' height, and the VSS row at 1457.56 um
+overlaps the slices' north edge (1455.92 um) by 1.36 um, so pdngen stopped it at every slice and
+it stood only in the two channels and the center strip. A new stage on the routed database
+(6_6_straps, before fill) lays such rows again the length of the die and checks their distance to
+the slices' fill and the grid's connectivity:
+
+.. code-block:: none
+
+   TopMetal2 VSS: row at 1457.56 um laid again from 5.28 to 7624.8 um
+   TopMetal2: 1 rows across the slices' edges laid again
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+The fix belongs in the grid stage too, where it would route the whole top again; the stage after
+routing stands until the top is next built from its floorplan for another reason.
+
+The project's checks on the same build (before the new stage):
+
+.. code-block:: none
+
+   check-scan: PASS                       (routed top with its slices, 20 chains)
+   CHECK flat_func_slow_setup_wns 0.052 >=0 PASS
+   CHECK flat_func_slow_hold_wns 0.096 >=0 PASS
+   CHECK flat_shift_slow_hold_wns 0.020 >=0 PASS
+   CHECK flat_func_typ_hold_wns 0.045 >=0 PASS
+   CHECK flat_shift_typ_hold_wns -0.001 >=0 FAIL
+   CHECK flat_func_fast_hold_wns -0.006 >=0 FAIL
+   CHECK flat_shift_fast_hold_wns -0.016 >=0 FAIL
+
+The flat hold misses are slice 2's sample register u_input_lane.smp_pad_q[3] from its port
+(func, fast) and the scan input of the readout FIFO's storage[288] (shift). The top's own sign-off
+slack, with the slices' Liberty views, passes on the same build. They stand in signoff/pending
+under flat_timing; their paths have not yet been read in full.
