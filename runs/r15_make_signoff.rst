@@ -198,3 +198,21 @@ The flat hold misses are slice 2's sample register u_input_lane.smp_pad_q[3] fro
 (func, fast) and the scan input of the readout FIFO's storage[288] (shift). The top's own sign-off
 slack, with the slices' Liberty views, passes on the same build. They stand in signoff/pending
 under flat_timing; their paths have not yet been read in full.
+
+After the new stage, fill and the final files were written again; the final timing is the same to
+the picosecond, and the TopMetal2 fill count is unchanged, since fill over the slices is removed
+at the top. ``signoff run signoff/tkp_top.toml --only power,ir,grid`` (its own --out) on the new
+final database:
+
+.. code-block:: none
+
+   PASS  grid         7 of 7 items passed, 89 s
+   PASS  power        4 of 4 items passed, 197 s
+   PASS  ir           2 of 2 items passed, 426 s
+   drop/VSS: 0.088167 % (at most 1), 1.06 mV at clkbuf_1_0_2_clk (3306.48, 416.189)
+   drop/VDD: 0.066333 % (at most 1), 0.796 mV at delaybuf_9_clk (5004.24, 72.327)
+   figures: power_mw=250.71
+
+The full sign-off run at the top, with drc and lvs, has not been run on this database. The
+strict antenna deck (check-antenna) on the GDS from before the new stage was still running at
+the end of the session.

@@ -302,7 +302,7 @@ standard-cell area without fill and decap.
    * - `R15 <r15_make_signoff.rst>`_
      - tkp_top
      - 13e2bcf
-     - on the R14 slice: detailed routing, ECO and patch rounds
+     - on the R14 slice: routing, ECO and patch rounds, TopMetal2 row stage, fill and final files; sign-off without drc and lvs
      - +0.052 (extracted, after the patch round)
      - 0
      - +0.074 (fast)

@@ -44,9 +44,20 @@ at +0.078 ns (fast), and after its reroute the extracted slack is +0.052 ns of s
 +0.074 ns of hold (fast), with no router or antenna violation. Its filled database, GDS and final
 timing were written (setup +0.052 ns in the functional mode and +0.313 ns in shift, hold +0.074 ns
 at the fast corner in both). check-layout passed on it (decap 5.39%, spares 2.44%, farthest
-156.6 um, channels 20 um). The top's sign-off run and the other checks on it were started when
-this was written and have no result here; `check-reset` passed on this commit. A full build takes about six hours at the top and its sign-off about four more on
-this machine, more than one working session. `signoff/pending` lists each known miss with its
+156.6 um, channels 20 um), and check-scan too.
+
+The top's `signoff run` on that build was stopped after 32 minutes, before its drc and lvs ended
+(they take about four hours at the top). Every other group passed but three: antenna and
+electrical failed only on pending rows from R12 that no longer apply (now removed), and ir could
+not judge VSS because a supply tap lay on no wire. The grid stage had left the VSS TopMetal2 row
+at 1457.56 um, which overlaps the slices' north edge by 1.36 um, in pieces; a new stage after
+routing lays it again, and `signoff run --only power,ir,grid` then passed on the rebuilt final
+database (VDD 0.07%, VSS 0.09%). check-flat found hold misses of 6 and 16 ps at the fast corner
+with the slices as netlists, listed in `signoff/pending`. The strict antenna deck on the top's
+GDS was still running at the end of the session. A full `signoff run` at the top, with drc and
+lvs, is still to be run on the final build; check-reset passed. A full build takes about six
+hours at the top and its sign-off about four more on this machine, more than one working
+session. `signoff/pending` lists each known miss with its
 figure.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
@@ -75,7 +86,7 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R15, sign-off antenna; R14, check-antenna | met |
 | Antenna, top | zero | 0 nets by the sign-off command (the slices' inputs are not checked by it, for want of ANTENNAGATEAREA in the abstract); strict deck: 2 gates at a ratio of 235.5 (limit 220) inside every slice in R10, and 0 markers in the R14 slice's own GDS; the top of R15 not yet read with it | R15, sign-off antenna; R10 and R14, check-antenna | open (pending) |
 | Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R15, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.07% (0.80 mV) at the five taps of each TopMetal2 strap; VSS not measured: a tap lay on no wire, where the grid had left one strap row in pieces (now laid again by a stage after routing, not yet checked) | R15, sign-off ir | open |
+| Static IR drop, top | 1.0% | VDD 0.07% (0.80 mV), VSS 0.09% (1.06 mV) at 250.7 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R15 after the TopMetal2 row stage, sign-off power, ir and grid (--only) | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R14, R15, check-layout | met |
 | Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.44%, farthest 156.6 um | R14, R15, check-layout | met |
 | Metal and front-end fill, density | the kit's density rules | slice alone: every rule passes, TM2.c with TopMetal2 fill at 30.4% (R14); whole chip: every rule passes (R10, before the slice's TopMetal2 fill) | R14 and R10, sign-off drc | met at the slice; the top is to be checked again |
