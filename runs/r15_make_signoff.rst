@@ -195,9 +195,21 @@ The project's checks on the same build (before the new stage):
    CHECK flat_shift_fast_hold_wns -0.016 >=0 FAIL
 
 The flat hold misses are slice 2's sample register u_input_lane.smp_pad_q[3] from its port
-(func, fast) and the scan input of the readout FIFO's storage[288] (shift). The top's own sign-off
-slack, with the slices' Liberty views, passes on the same build. They stand in signoff/pending
-under flat_timing; their paths have not yet been read in full.
+(func, fast) and the scan input of the readout FIFO's storage[288] from scan_in[18] (shift). Both
+are input ports, whose delay counts from the mean clock arrival of the flat netlist:
+
+.. code-block:: none
+
+   1.509    1.509   clock network delay (propagated)
+   0.000    1.509 v input external delay
+   0.043    1.555 v input19189/X (sg13g2_buf_2)
+   0.106    1.661 v u_slice2/input11994/X (sg13g2_buf_2)
+   0.039    1.700 v u_slice2/u_input_lane.smp_pad_q[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   1.777    1.777   clock network delay (propagated)                  (capture)
+  -0.006   slack (VIOLATED)
+
+The top's own sign-off slack, with the slices' Liberty views, passes on the same build. The
+misses stand in signoff/pending under flat_timing.
 
 After the new stage, fill and the final files were written again; the final timing is the same to
 the picosecond, and the TopMetal2 fill count is unchanged, since fill over the slices is removed
