@@ -225,6 +225,17 @@ final database:
    drop/VDD: 0.066333 % (at most 1), 0.796 mV at delaybuf_9_clk (5004.24, 72.327)
    figures: power_mw=250.71
 
-The full sign-off run at the top, with drc and lvs, has not been run on this database. The
-strict antenna deck (check-antenna) on the GDS from before the new stage was still running at
-the end of the session.
+The full sign-off run at the top, with drc and lvs, has not been run on this database.
+
+check-antenna read the top's GDS from before the new stage (the stage adds only a TopMetal2
+supply row) with the strict deck, in 47 minutes:
+
+.. code-block:: none
+
+   Ant.b_Metal3: 2 markers  (and 2 each on Metal4, Metal5, TopMetal1, TopMetal2)
+   10 markers on 2 gates; 0 markers on 0 gates over the limit
+   CHECK antenna_tkp_top_worst_metal_ratio 218.916 <=220 PASS
+   check-antenna: PASS
+
+Where R10 found two gates at 235.5 inside every slice, no gate is now over 220, so the pending
+row top_antenna_strict is removed.
