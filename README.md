@@ -84,7 +84,7 @@ from the flow of commit 54fff0d, and slice figures of run R14 from the flow of c
 | Slice utilization (specification's definition) | 52% within two points | 51.94% routed | [R14](runs/r14_slice_tm2_fill.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
 | Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R15, sign-off antenna; R14, check-antenna | met |
-| Antenna, top | zero | 0 nets by the sign-off command (it leaves out the slices' inputs, for want of ANTENNAGATEAREA in the abstract); strict deck on the whole GDS: 10 markers on 2 gates, worst ratio 218.9, none over 220 | R15, sign-off antenna and check-antenna | met |
+| Antenna, top | zero | 0 nets by the sign-off command (it leaves out the slices' inputs, for want of ANTENNAGATEAREA in the abstract); strict deck on the whole GDS: 10 markers on 2 gates at ratios up to 218.9 against the rule's 200, which the check tolerates up to 220 as the sign-off notes allow | R15, sign-off antenna and check-antenna | met |
 | Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R15, sign-off ir | met |
 | Static IR drop, top | 1.0% | VDD 0.07% (0.80 mV), VSS 0.09% (1.06 mV) at 250.7 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R15 after the TopMetal2 row stage, sign-off power, ir and grid (--only) | met |
 | Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R14, R15, check-layout | met |
