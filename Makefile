@@ -52,8 +52,10 @@ signoff:
 	exit $$status
 
 .PHONY: signoff-tkp_slice
+# Three cores while the top is built beside it; more where the top is already built.
+SLICE_JOBS ?= 3
 signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
-	signoff run signoff/tkp_slice.toml -j 3 --record
+	signoff run signoff/tkp_slice.toml -j $(SLICE_JOBS) --record
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
 # -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round
