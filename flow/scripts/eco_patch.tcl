@@ -114,16 +114,28 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
-# Command port hold, seen flat
+# Input port hold, seen flat
 # The port budgets count from the mean clock arrival. Flat, with the slices' registers in that
 # mean, it comes 0.9 ns before the decoder's first flops, and cmd_data missed hold there by
-# 0.09 ns at the slow corner (run R11). These inputs are repaired here as if their earliest data
-# came 0.25 ns sooner.
+# 0.09 ns at the slow corner (run R11). At the fast corner the flat mean came 0.175 ns before the
+# top's own, and a sample input (smp2_pad[3]) and a scan input (scan_in[18]) missed hold flat by
+# 6 and 16 ps, where the top alone read +0.222 and +0.152 ns (run R15). Command, sample and scan
+# inputs are repaired here as if their earliest data came 0.25 ns sooner. The functional SDC
+# leaves the scan inputs untimed, so their false path is lifted for this repair and set again.
 set core [at_mean_arrival clk]
-set command [get_ports cmd_*]
-set_input_delay {*}$core -min -0.25 $command
+set link [at_mean_arrival link_clk]
+set flat_inputs [get_ports {cmd_* smp*}]
+set core_scan_in [get_ports -filter {full_name != scan_in[19]} {scan_in[*]}]
+set link_scan_in [get_ports {scan_in[19]}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min -0.25 $flat_inputs
+set_input_delay {*}$core -min -0.25 $core_scan_in
+set_input_delay {*}$link -min -0.25 $link_scan_in
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
-set_input_delay {*}$core -min 0.0 $command
+set_input_delay {*}$core -min 0.0 $flat_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_input_delay {*}$link -min 0.0 $link_scan_in
+set_false_path -from [get_ports {scan_in[*]}]
 set_case_analysis 0 $held
 report_slack repaired
 
