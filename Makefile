@@ -40,22 +40,31 @@ ci: model-test
 # checks. Every check runs even when an earlier one fails, so that each miss is measured; the
 # target fails if any of them did. The slice's sign-off runs while the top is built on its views;
 # the top's starts once both have ended, since its lvs takes the slices from the slice's report.
-# Each full run writes its figures to runs/signoff.csv (--record), so that the figures of record
-# are those of the last full build.
+# The checks on the top's files run beside it, most of which is one thread on the density deck,
+# and check-flat follows it, since it reads the run's parasitics. Each full run writes its figures
+# to runs/signoff.csv (--record), so that the figures of record are those of the last full build.
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tkp_slice final-tkp_top || status=1; \
-	signoff run signoff/tkp_top.toml -j 12 --record || status=1; \
-	for check in check-scan check-reset check-flat check-layout check-antenna; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	$(MAKE) -k -j 2 signoff-tkp_top layout-checks || status=1; \
+	$(MAKE) check-flat || status=1; \
 	exit $$status
 
-.PHONY: signoff-tkp_slice
+.PHONY: signoff-tkp_slice signoff-tkp_top layout-checks
 # Three cores while the top is built beside it; more where the top is already built.
 SLICE_JOBS ?= 3
 signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
 	signoff run signoff/tkp_slice.toml -j $(SLICE_JOBS) --record
+
+signoff-tkp_top:
+	signoff run signoff/tkp_top.toml -j 12 --record
+
+layout-checks:
+	status=0; \
+	for check in check-scan check-reset check-layout check-antenna; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
 # -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round
