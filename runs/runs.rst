@@ -309,3 +309,23 @@ standard-cell area without fill and decap.
      - 0
      - 0 (router), 0 antenna (router)
      - --
+   * - `R16 <r16_make_signoff.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - R14's database and GDS: ``make signoff``, SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,766
+   * - `R16 <r16_make_signoff.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - R15's final database and GDS: ``make signoff``, SIGNOFF PASS; check-flat misses hold by 16 ps
+     - +0.052
+     - 0
+     - +0.074 (fast); flat -0.016 (shift, fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 637,244
