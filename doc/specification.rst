@@ -236,6 +236,11 @@ readout link          ro_ready                       link_clk  input 3.2 ns
 test                  scan_*                         either    10 ns in and out in shift
 ====================  =============================  ========  ========================
 
+Minimum input delays are zero, counted like the budgets from the mean clock arrival at the
+registers. Flat, with the slices' registers in that mean, it comes up to 0.175 ns earlier at the
+fast corner than at the top alone, so the flow repairs the command, sample and scan inputs for
+hold as if their data came 0.25 ns sooner. Flat timing checks the result.
+
 The slice budgets follow from one core period across the die. An outer slice's bus runs about
 1.4 mm from its south pins to the center strip. The slice's outputs come from registers and are
 valid 2.0 ns after the clock, and with 0.25 ns of uncertainty that leaves the top about 6.0 ns

@@ -329,3 +329,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 637,244
+   * - `R17 <r17_make_signoff.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - R14's database and GDS: ``make signoff``, SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,766
+   * - `R17 <r17_make_signoff.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - patch round with the input-port hold allowance, reroute, fill and final files; ``make signoff``, SIGNOFF PASS and every project check passing
+     - +0.057
+     - 0
+     - +0.073 (fast); flat +0.014 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 637,321

@@ -14,7 +14,7 @@ The routed slice of run R14 (event buffers in the west, logic in the east).
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed and filled top of run R15 on the R14 slice: four slices in a row, the center strip
+The routed and filled top of run R17 on the R14 slice: four slices in a row, the center strip
 with the geometry table at the north edge and the likelihood table in its middle.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
@@ -24,41 +24,40 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-The design is **not signed off**: `signoff run` gives SIGNOFF PASS at both levels, but one of
-the project's own checks, flat timing, misses hold by 16 ps. `make signoff` of commit 228f1e1 ran
-to its end on the build of runs R14 (slice) and R15 (top) as run R16: SIGNOFF PASS tkp_slice
-(29 checks, 46 minutes at ten cores) and SIGNOFF PASS tkp_top (30 checks, drc and lvs included,
-86 minutes at twelve), with check-scan, check-reset, check-layout and check-antenna passing and
-check-flat failing. The miss stands in `signoff/pending` as flat_timing.
+The design is **signed off**: `make signoff` of commit d2cd09a (run R17) gave SIGNOFF PASS
+tkp_slice (29 checks) and SIGNOFF PASS tkp_top (30 checks, drc and lvs included), and the
+project's own checks all passed: check-scan, check-reset, check-flat, check-layout and
+check-antenna. `signoff/pending` is empty and has been removed. The run took its stages from the
+build folder of R16, which their content digests found unchanged; the last build from an empty
+folder was R13's, and each stage whose inputs changed since was made again.
 
 The slice of R14 has the power grid of R12 (TopMetal1 straps as its supply pins) and TopMetal2
 fill in 8 um bands between the places of the top's straps (30.4% of its area), which its abstract
 gives as obstructions. A diode stands beside every SRAM input that logic drives, and the strict
 antenna deck finds no marker in its GDS. Setup +0.221 ns, hold +0.013 ns, utilization 51.94%.
 
-The top of R15 is built on the R14 slice. Its ECO round repairs against extracted wires and
-routes the level again, and a patch round then repairs once more and routes only the nets that it
-changed: setup +0.052 ns in the functional mode and +0.313 ns in shift, hold +0.074 ns at the
-fast corner, with no router or antenna violation. A stage after routing lays again the TopMetal2
-rows that cross the slices' edges, which the grid stage leaves in pieces (R15); the fix belongs in
-the grid stage, where it would route the whole top again.
+The top is built on the R14 slice. Its ECO round repairs against extracted wires and routes the
+level again, and a patch round then repairs once more and routes only the nets that it changed:
+setup +0.057 ns in the functional mode and +0.347 ns in shift, hold +0.073 ns at the fast corner,
+with no router or antenna violation. The input ports are repaired for hold as if their data came
+0.25 ns sooner, because flat, with the slices' registers counted, the mean clock arrival that
+their budgets count from comes up to 0.175 ns earlier than at the top alone. Without that
+allowance on the sample and scan inputs, flat hold missed by 6 and 16 ps (R16); with it, flat
+hold is +0.014 ns (R17).
 
-Flat, with the slices as netlists, hold misses by 6 ps (func, fast) at slice 2's sample register
-from smp2_pad[3] and by 16 ps (shift, fast) at a readout FIFO scan input from scan_in[18]. Both
-are input ports, whose budget counts from the mean clock arrival, and the flat mean comes 0.175 ns
-before the top's own. The patch round now gives the sample and scan inputs the allowance that the
-command inputs had (commit cadc5a8); on a copy of the R16 build it added four hold buffers more,
-and check-flat then passed in every corner and mode (fast hold +0.014 ns). That build's
-`make signoff` is run R17.
+Two weaknesses remain, and neither fails a check. A stage after routing lays again the TopMetal2
+rows that cross the slices' edges, which the grid stage leaves in pieces (R15); the fix belongs in
+the grid stage, where it would route the whole top again. The top's detailed routing took 214
+minutes in R15, most of them in three single-thread iterations of its second antenna round.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
 that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
 fixed in the specification.
 
 Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91 and top
-figures from the RTL of commit 13e2bcf, both unchanged at the head. Top figures of runs R15 and
-R16 come from the flow of commit 228f1e1, and slice figures of run R14 from the flow of commit
-8943557 (the slice's flow files are unchanged since).
+figures from the RTL of commit 13e2bcf, both unchanged at the head. Top figures of run R17 come
+from the flow of commit d2cd09a, the same as the head's, and slice figures of run R14 from the
+flow of commit 8943557 (the slice's flow files are unchanged since).
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
@@ -67,28 +66,28 @@ R16 come from the flow of commit 228f1e1, and slice figures of run R14 from the 
 | Last sample to last tracklet | at most 34 cycles | 31 | slice bench, every timed run | met |
 | Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs), RTL of 13e2bcf | met |
 | Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
-| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells | R16, sign-off size | planned size corrected in the specification |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst) build, [R16](runs/r16_make_signoff.rst) sign-off slack | met |
+| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells | R17, sign-off size | planned size corrected in the specification |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst) build, [R17](runs/r17_make_signoff.rst) sign-off slack | met |
 | Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
-| Setup and hold after routing, top | no negative slack | setup +0.052 ns (func) and +0.313 ns (shift), hold +0.199 ns (slow) and +0.074 ns (fast), final timing; sign-off slack 39 of 39 | [R15](runs/r15_make_signoff.rst) final timing, [R16](runs/r16_make_signoff.rst) sign-off slack | met |
-| Slew, load and fanout, top | Liberty's and the SDC's limits | every pin within them (electrical 19 of 19) | R16, sign-off electrical | met |
+| Setup and hold after routing, top | no negative slack | setup +0.057 ns (func) and +0.347 ns (shift), hold +0.199 ns (slow) and +0.073 ns (fast), final timing; sign-off slack 39 of 39 | [R17](runs/r17_make_signoff.rst), final timing and sign-off slack | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | every pin within them (electrical 19 of 19) | R17, sign-off electrical | met |
 | Slice utilization (specification's definition) | 52% within two points | 51.94% routed | [R14](runs/r14_slice_tm2_fill.rst), check-layout | met |
 | Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
-| Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R16, sign-off antenna; R14, check-antenna | met |
-| Antenna, top | zero | 0 nets by the sign-off command (it leaves out the slices' inputs, for want of ANTENNAGATEAREA in the abstract); strict deck on the whole GDS: 10 markers on 2 gates at ratios up to 218.9 against the rule's 200, which the check tolerates up to 220 as the sign-off notes allow | R16, sign-off antenna and check-antenna | met |
-| Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R16, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.07% (0.80 mV), VSS 0.09% (1.06 mV) at 250.7 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R16, sign-off power and ir | met |
-| Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R16, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.44%, farthest 156.6 um | R16, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | every rule passes at the slice (TopMetal2 fill at 30.4%) and on the whole chip | R16, sign-off drc at both levels | met |
-| DRC and LVS, slice | no violation | DRC 3 of 3, every rule of the kit's decks (TM2.c included); LVS 10 of 10 | R16, sign-off drc and lvs on the R14 GDS | met |
-| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R16, sign-off drc and lvs | met |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R16, sign-off mutants | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | R16, sign-off mutants | met |
+| Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R17, sign-off antenna; R14, check-antenna | met |
+| Antenna, top | zero | 0 nets by the sign-off command (it leaves out the slices' inputs, for want of ANTENNAGATEAREA in the abstract); strict deck on the whole GDS: 10 markers on 2 gates at ratios up to 218.0 against the rule's 200, which the check tolerates up to 220 as the sign-off notes allow | R17, sign-off antenna and check-antenna | met |
+| Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R17, sign-off ir | met |
+| Static IR drop, top | 1.0% | VDD 0.07% (0.78 mV), VSS 0.09% (1.06 mV) at 250.7 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R17, sign-off power and ir | met |
+| Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R17, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.44%, farthest 156.6 um | R17, check-layout | met |
+| Metal and front-end fill, density | the kit's density rules | every rule passes at the slice (TopMetal2 fill at 30.4%) and on the whole chip | R17, sign-off drc at both levels | met |
+| DRC and LVS, slice | no violation | DRC 3 of 3, every rule of the kit's decks (TM2.c included); LVS 10 of 10 | R17, sign-off drc and lvs on the R14 GDS | met |
+| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R17, sign-off drc and lvs | met |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R17, sign-off mutants | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | R17, sign-off mutants | met |
 | Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R16, check-scan | met |
-| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R16, check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.052 ns (func, slow); hold -0.006 ns (func, fast, slice 2's sample register smp_pad_q[3]) and -0.016 ns (shift, fast; -0.001 ns typical, the readout FIFO's storage[288] scan input); every other corner and mode met. After commit cadc5a8, +0.014 ns on a copy of the build (fast), not yet signed off | R16, check-flat | open (pending) |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R17, check-scan | met |
+| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R17, check-reset | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.057 ns (func, slow), hold +0.014 ns (fast), +0.045 ns (typical) and +0.096 ns (slow) in both modes; R16 before the input-port hold allowance: -0.006 ns (func) and -0.016 ns (shift) at the fast corner | [R17](runs/r17_make_signoff.rst), check-flat | met |
 
 ## Layout of the repository
 
@@ -128,4 +127,4 @@ beside the top's run, and `check-flat` follows it, since it reads that run's par
 one of them runs even when an earlier one fails, and the target fails if any did. The slice takes
 about 80 minutes to build and the top about six hours at its twelve threads; a stage whose inputs
 have the same content as at its last run is not run again. On a built tree the sign-off runs take
-46 minutes (slice, ten cores) and 86 minutes (top), and the checks about an hour (R16).
+46 minutes (slice, ten cores) and 86 minutes (top), and the checks about an hour beside them (R16, R17).
