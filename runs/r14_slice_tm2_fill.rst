@@ -65,7 +65,7 @@ Sign-off
 --------
 
 ``signoff run signoff/tkp_slice.toml -j 4 --record`` ran on this build in the second build
-folder's checkout (commit 8943557), with the shared lock beside it, in 77 minutes:
+folder's checkout (commit 8943557), with the locked limits beside it, in 77 minutes:
 
 .. code-block:: none
 

@@ -33,3 +33,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_tracklet_latency_cycles"
 max = 34
+
+# Outline fixed at RTL freeze: 1,632.48 um by 1,368.36 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2233900

@@ -83,3 +83,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 50
+
+# Outline fixed at RTL freeze: 7,629.92 um by 1,488.36 um, about 5.1:1
+[[goal]]
+figure = "die_area_um2"
+max = 11356200
