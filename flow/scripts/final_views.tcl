@@ -20,6 +20,7 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 if {$corner eq "slow"} {
   set lef_file $::env(LEVEL_DIR)/views/$::env(DESIGN).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
+  source flow/scripts/abstract_antenna.tcl
 
   # The abstract leaves metal fill out. Fill on a layer that the level has no wiring on (the
   # slice's TopMetal2) goes in as obstructions, one for each row of fill shapes, so that the level

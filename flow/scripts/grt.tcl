@@ -1,4 +1,4 @@
-# Decap, antenna cells at the slices' and SRAMs' pins, global routing and antenna repair
+# Decap, antenna cells at the SRAMs' pins, global routing and antenna repair
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/corner_rc.tcl
@@ -40,37 +40,6 @@ if {$decap_area < 0.05 * $cell_area} {
   error "decap below 5% of the cell area"
 }
 
-# Antenna cells at the slices
-# A slice's abstract has no antenna values, so check_antennas can't see a long wire on its pins.
-# Each slice input gets a diode beside its pin, and each gate that a slice drives one beside it.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tkp_slice"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set places {}
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          set box [[$load getInst] getBBox]
-          lappend places [list [$box xMin] [$box yMin]]
-        }
-      }
-    }
-    foreach place $places {
-      set cell [odb::dbInst_create $block $diode antenna_[incr diodes]]
-      $cell setLocation {*}$place
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-    }
-  }
-}
-
 # Antenna cells at the SRAMs
 # The router counts a wire's area up to the SRAM's pin and leaves out the pin's own metal, which
 # the kit's deck adds: the event buffer's address pin A_ADDR[4] read 160.9 at routing and 235.5
@@ -84,7 +53,8 @@ proc driven_by_logic {net} {
   }
   return 0
 }
-set sram_diodes 0
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -96,12 +66,10 @@ foreach inst [$block getInsts] {
     $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMin] - [$diode getHeight]}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    incr sram_diodes
   }
 }
-puts "antenna cells at the SRAMs: $sram_diodes"
+puts "antenna cells at the SRAMs: $diodes"
 if {$diodes} {
-  puts "antenna cells at the slices and SRAMs: $diodes"
   global_connect
   detailed_placement
   check_placement -verbose
