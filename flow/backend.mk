@@ -21,8 +21,13 @@ $(BUILD)/%/6_1_grt.odb: $(BUILD)/%/5_2_spares.odb flow/scripts/grt.tcl $(REPAIR_
 $(BUILD)/%/6_2_drt.odb: $(BUILD)/%/6_1_grt.odb flow/scripts/drt.tcl flow/scripts/markers.tcl $$(wildcard flow/scripts/drt_$$*.tcl)
 	$(call stage,6_2_drt,env STAGE_INPUT=6_1_grt.odb $(OPENROAD) flow/scripts/drt.tcl)
 
-$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_drt.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/markers.tcl $(REPAIR_SCRIPTS)
+ECO_SCRIPTS := flow/scripts/eco_nets.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/extract.tcl flow/scripts/markers.tcl $(REPAIR_SCRIPTS)
+
+# Repair, then detailed routing of the changed nets in a session of its own
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_drt.odb flow/scripts/eco.tcl $(ECO_SCRIPTS)
 	$(call stage,6_3_eco,env STAGE_INPUT=6_2_drt.odb $(OPENROAD) flow/scripts/eco.tcl)
+	$(call stage,6_3_eco_route,env STAGE_INPUT=6_3_eco_repaired.odb STAGE_OUTPUT=6_3_eco $(OPENROAD) flow/scripts/eco_route.tcl)
 
 $(BUILD)/%/7_1_fill.odb: $(BUILD)/%/$(ROUTED) flow/scripts/fill.tcl flow/fill_rules.json
 	$(call stage,7_1_fill,env STAGE_INPUT=$(ROUTED) $(OPENROAD) flow/scripts/fill.tcl)
@@ -41,7 +46,7 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds: $(BUILD)/%/7_1_fill.odb flow/scri
 
 # Abstract and Liberty views of the final database, one corner a session. The stamp holds the
 # views' digest, so that the top's stages see a change of the views and nothing else.
-$(BUILD)/%/views/final.stamp: $(BUILD)/%/6_final.odb flow/scripts/final_views.tcl
+$(BUILD)/%/views/final.stamp: $(BUILD)/%/6_final.odb flow/scripts/final_views.tcl flow/scripts/abstract_antenna.tcl
 	$(call stage,8_views_slow,env CORNERS=slow $(OPENROAD) flow/scripts/final_views.tcl)
 	$(call stage,8_views_typ,env CORNERS=typ $(OPENROAD) flow/scripts/final_views.tcl)
 	$(call stage,8_views_fast,env CORNERS=fast $(OPENROAD) flow/scripts/final_views.tcl)

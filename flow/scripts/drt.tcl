@@ -12,8 +12,10 @@ if {[file exists flow/scripts/drt_$::env(DESIGN).tcl]} {
 detailed_route -output_drc $reports/6_2_drt_drc.rpt -drc_report_iter_step 10 {*}$route_args
 
 # Antennas that the router's own wiring made
+# At a 10% margin the top's first round left 4 of 16 nets over the ratio, and the second round's
+# reroute took 130 minutes (run R15). The first round takes the global route's 30% margin.
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin [expr {10 + 20 * $round}]
   detailed_route -output_drc $reports/6_2_drt_drc.rpt {*}$route_args
 }
 check_antennas -report_file $reports/6_2_drt_antennas.txt

@@ -1,28 +1,26 @@
 # ECO round on the routed database: repair against extracted parasitics, move only what changed,
-# and route the level again
+# and leave the nets whose cells or pins changed to be routed again
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/corner_rc.tcl
 source flow/scripts/slack.tcl
 source flow/scripts/rebuffer_chains.tcl
-source flow/scripts/extract.tcl
-source flow/scripts/markers.tcl
+source flow/scripts/eco_nets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
-# Parasitics of the routed wires, as in the final stage
-extract_corners $::env(LEVEL_DIR)/6_3_eco
+# Parasitics of the routed wires, as in the final stage. Extraction reorders the wires that it
+# reads, which the router can't read back (patch round), so it runs in a session of its own.
+exec env EXTRACT_NAME=6_3_eco openroad -no_init -no_splash -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(LEVEL_DIR)/6_3_eco_$corner.spef
 }
 report_slack routed
 
-# Cells as they stand, to find what the repair changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Cells and connections as they stand
+set before [cells_as_placed $block]
+set connections [net_connections $block]
 
 # Edits, with scan_en and test_mode free as in the earlier repairs. Only new and resized cells may
 # move: the others are locked around legalization.
@@ -138,47 +136,13 @@ foreach row [$block getRows] {
 }
 global_connect
 puts "eco: $clusters spare clusters added for reach"
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Every signal wire goes, and the router lays the whole level again on the global routes. It
-# can't read back its own wiring from the database: a re-read routed slice came back with 400,000
-# markers (min area on Metal2, shorts on Metal3), and a path that turns onto a wire extension
-# stops it outright (DRT-1010).
-set cleared 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts "eco: wires of $cleared nets cleared"
+# Legalize, and clear the wires of what changed. Routing the whole level again took 53 of the
+# round's 76 minutes (run R15) and moved paths that it did not repair (run R11).
+legalize_changed $block $before
+clear_changed_nets $block $before $connections
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
 global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
-set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
-set route_args [list -or_seed 42 -droute_end_iter 64 -verbose 1]
-detailed_route -output_drc $reports/6_3_eco_drc.rpt {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -output_drc $reports/6_3_eco_drc.rpt {*}$route_args
-}
-check_antennas -report_file $reports/6_3_eco_antennas.txt
-check_markers $reports/6_3_eco_drc.rpt $::env(LEVEL_DIR)/6_3_eco_failed.odb
-global_connect
-
-estimate_parasitics -global_routing
-report_slack 6_3_eco
-report_design_area
-write_db $::env(LEVEL_DIR)/6_3_eco.odb
+# Detailed routing follows in a session of its own, on the database as written here.
+write_db $::env(LEVEL_DIR)/6_3_eco_repaired.odb

@@ -5,31 +5,14 @@ source flow/scripts/open.tcl
 source flow/scripts/corner_rc.tcl
 source flow/scripts/slack.tcl
 source flow/scripts/rebuffer_chains.tcl
+source flow/scripts/eco_nets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
 # Cells and connections as they stand
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+set before [cells_as_placed $block]
+set connections [net_connections $block]
 
 global_route -start_incremental
 
@@ -80,7 +63,7 @@ puts "eco: $moved read registers moved to their pins"
 # them for Metal2 slivers and reported 383,237 markers in its first pass, so it runs in a session
 # of its own on a copy of this database.
 write_db $::env(LEVEL_DIR)/6_4_moved.odb
-exec env STAGE_INPUT=6_4_moved.odb openroad -no_init -no_splash -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+exec env STAGE_INPUT=6_4_moved.odb EXTRACT_NAME=6_4_patch openroad -no_init -no_splash -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(LEVEL_DIR)/6_4_patch_$corner.spef
 }
@@ -139,70 +122,9 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_case_analysis 0 $held
 report_slack repaired
 
-# Legalize, with only new, resized and moved cells free
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [dict get $before $name] master location orient
-  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose cells changed, moved or were added, or whose pins changed
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-
-# The router can't read back a path that begins beside an extended end, where it wired an
-# off-track pin, and stops with DRT-1010 (40 nets at ports and SRAM pins in the first trial). Every
-# net with an extended point is routed again, on its old guides.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$step == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      break
-    }
-  }
-}
-
-set cleared 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "eco: [dict size $touched] nets to route again, $cleared of them had wires"
+# Legalize, and clear the wires of what changed
+legalize_changed $block $before
+clear_changed_nets $block $before $connections
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
 global_route -end_incremental -congestion_report_file $reports/6_4_patch_congestion.rpt
 

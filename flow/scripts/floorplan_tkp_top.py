@@ -3,6 +3,8 @@ the bus strip along the south edge and the sample buffer band along the north ed
 import os
 import sys
 
+import odb
+
 sys.path.insert(0, os.path.dirname(__file__))
 import plan
 
@@ -105,6 +107,15 @@ for inst in slices:
 for west, east in ((core.xMin(), center_west), (center_east, core.xMax())):
     plan.blockage(block, west, core.yMin(), east, bottom)
     plan.blockage(block, west, bottom + height, east, core.yMax())
+
+# TopMetal1 tracks at the wire's width plus its spacing
+# The kit's pitch of 2.28 um is less than 1.64 um of width and 1.64 um of spacing, so wires on
+# neighbouring tracks break the spacing rule. Global routing counted every track, and the
+# detailed router then spent passes of 13 to 44 minutes, on one thread, on spacing markers between
+# the center strip's TopMetal1 wires (runs R15 and R17). Only the top routes on TopMetal1.
+layer = block.getDataBase().getTech().findLayer("TopMetal1")
+odb.dbTrackGrid_destroy(block.findTrackGrid(layer))
+design.evalTclString("make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28")
 
 design.evalTclString("set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)")
 plan.save_stage(design, "2_floorplan.odb")

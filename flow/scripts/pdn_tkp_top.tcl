@@ -35,7 +35,10 @@ pdngen
 # the pieces in the channels and at the die's edges. Each strap row that crosses the slices is laid
 # again the length of the straps below the slices, and joined to each TopMetal1 pin strap of its
 # net in every slice with the via that pdngen puts at the same crossing of a 4 um TopMetal1 strap
-# and a 6 um TopMetal2 strap elsewhere.
+# and a 6 um TopMetal2 strap elsewhere. A row across a slice edge is laid again too (the VSS row
+# at 1457.56 um overlaps the north edge by 1.36 um, and was left in pieces with four of its five
+# taps on no wire, run R15). Its overlap is too narrow for a via to the slice's pins, so it joins
+# the grid through the channels and the center strip.
 set block [ord::get_db_block]
 set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
 set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
@@ -80,7 +83,7 @@ foreach net {VDD VSS} {
       if {[$box yMax] <= $low} {
         lappend west [$box xMin]
         lappend east [$box xMax]
-      } elseif {[$box yMin] >= $low && [$box yMax] <= $high} {
+      } elseif {[$box yMin] < $high && [$box yMax] > $low} {
         dict set rows [list [$box yMin] [$box yMax]] $swire
         odb::dbSBox_destroy $box
       }
@@ -96,6 +99,13 @@ foreach net {VDD VSS} {
   }
 
   # Vias at each crossing with a TopMetal1 pin strap of the same net, which must cover the row
+  set inside 0
+  dict for {row row_swire} $rows {
+    lassign $row r0 r1
+    if {$r0 >= $low && $r1 <= $high} {
+      incr inside
+    }
+  }
   set vias 0
   foreach inst $slices {
     set bbox [$inst getBBox]
@@ -123,8 +133,8 @@ foreach net {VDD VSS} {
       }
     }
   }
-  puts "TopMetal2 $net: [dict size $rows] straps across the slices, $vias vias to their TopMetal1 pins"
-  if {$vias < [llength $slices] * [dict size $rows]} {
+  puts "TopMetal2 $net: [dict size $rows] straps across the slices, $inside within their height, $vias vias to their TopMetal1 pins"
+  if {$vias < [llength $slices] * $inside} {
     error "TopMetal2 $net: $vias vias, fewer than one a strap and slice"
   }
 }
@@ -165,7 +175,8 @@ puts "TopMetal2: every strap 3 um or more from the $fill_rows rows of slice fill
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# Supply taps: five on each TopMetal2 strap, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die's length
+# Supply taps: five on each TopMetal2 strap, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die's length.
+# pdngen also leaves short TopMetal2 pieces over the slices in the north band, which get no tap.
 set length [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set taps [open $::env(LEVEL_DIR)/reports/3_pdn_taps.txt w]
 foreach net {VDD VSS} {
@@ -173,6 +184,7 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
       if {[$box getDX] < [$box getDY]} continue
+      if {[ord::dbu_to_microns [$box xMin]] > 0.1 * $length || [ord::dbu_to_microns [$box xMax]] < 0.9 * $length} continue
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
       foreach share {0.1 0.3 0.5 0.7 0.9} {
         puts $taps [format "%s TopMetal2 %.2f %.2f" $net [expr {$share * $length}] $y]
