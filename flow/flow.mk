@@ -2,7 +2,9 @@
 
 BUILD ?= build
 PYTHON ?= python3
-THREADS := 8
+# Every OpenROAD stage runs at this count, since its results repeat exactly only at a fixed one.
+# Twelve leave three cores to the slice's sign-off while the top is built.
+THREADS := 12
 
 export BUILD THREADS
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -44,6 +44,3 @@ $(BUILD)/tkp_top/%: export RESET_TREES :=
 $(BUILD)/tkp_top/%: export SCAN_CHAINS := clk:16,17,18 link_clk:19
 
 $(BUILD)/tkp_top/%: export BLOCK_VIEWS := views
-# The top runs at twelve threads, the slice at eight: the top's detailed routing and its two
-# rounds after it are most of a full build, and runs repeat exactly only at a fixed count.
-$(BUILD)/tkp_top/%: export THREADS := 12

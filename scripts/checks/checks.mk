@@ -3,6 +3,8 @@
 PYTHON ?= python3
 # Options for the script, for example CHECK_ARGS="--level tkp_slice"
 CHECK_ARGS ?=
+# check-flat beside the top's sign-off run takes no parasitics from it: FLAT_ARGS=--own-parasitics
+FLAT_ARGS ?=
 
 .PHONY: checks check-scan check-reset check-flat check-layout check-antenna
 
@@ -18,7 +20,7 @@ check-reset:
 
 # The top with its slices as netlists, every corner and mode
 check-flat:
-	$(PYTHON) scripts/checks/flat_timing.py $(CHECK_ARGS)
+	$(PYTHON) scripts/checks/flat_timing.py $(CHECK_ARGS) $(FLAT_ARGS)
 
 # Utilization, channels, decap and spares on each level's database
 check-layout:

@@ -45,12 +45,12 @@ def extract(level, work):
     return nominal
 
 
-def parasitics(level, corner, work, nominal):
+def parasitics(level, corner, work, nominal, own_only):
     """The sign-off run's SPEF of the corner when it is newer than the final database, else our own."""
     _, _, name, spread = CORNERS[corner]
     odb = build(level, "6_final.odb")
     signoff = os.path.join(ROOT, "build", "signoff", level, "parasitics", f"{name}.spef")
-    if os.path.isfile(signoff) and (not os.path.isfile(odb) or os.path.getmtime(signoff) >= os.path.getmtime(odb)):
+    if not own_only and os.path.isfile(signoff) and (not os.path.isfile(odb) or os.path.getmtime(signoff) >= os.path.getmtime(odb)):
         return signoff
     own = build(level, f"{name}.spef")
     if os.path.isfile(own) and (not os.path.isfile(odb) or os.path.getmtime(own) >= os.path.getmtime(odb)):
@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--mode", choices=MODES, action="append", help="default: both")
     parser.add_argument("--sdc-dir", default="constraints", help="folder of tkp_top.MODE.sdc")
     parser.add_argument("--work", help="folder for the logs (default: a temporary one)")
+    parser.add_argument("--own-parasitics", action="store_true",
+                        help="extract here even where a sign-off run has written its SPEF, as beside a run that is writing it")
     args = parser.parse_args()
     corners = args.corner or list(CORNERS)
     modes = args.mode or list(MODES)
@@ -98,7 +100,7 @@ def main():
     nominal = {}
     for corner in corners:
         try:
-            spefs = {level: parasitics(level, corner, work, nominal) for level in ("tkp_top", "tkp_slice")} if final else {}
+            spefs = {level: parasitics(level, corner, work, nominal, args.own_parasitics) for level in ("tkp_top", "tkp_slice")} if final else {}
             libs = libraries(corner)
         except CannotRun as problem:
             for mode in modes:
