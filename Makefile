@@ -35,29 +35,32 @@ ci: model-test
 	signoff run signoff/tkp_top.toml --early $(BUILD)/tkp_top/1_synth.v
 	$(MAKE) $(BUILD)/tkp_slice/reports/floorplan_check.txt
 -include scripts/checks/checks.mk
+-include flow/handoff.mk
 
 # Both levels from a clean checkout to filled GDS, then the sign-off command and the project's own
 # checks. Every check runs even when an earlier one fails, so that each miss is measured; the
-# target fails if any of them did. The slice's sign-off runs while the top is built on its views;
-# the top's starts once both have ended, since its lvs takes the slices from the slice's report.
-# The checks on the top's files run beside it, most of which is one thread on the density deck,
-# and check-flat follows it, since it reads the run's parasitics. Each full run writes its figures
-# to runs/signoff.csv (--record), so that the figures of record are those of the last full build.
+# target fails if any of them did. The top is synthesized while the slice is built, and the
+# slice's sign-off runs while the top is built on its views. The top's starts once both have
+# ended, since its lvs takes the slices from the slice's report. The project's checks on the top's
+# files run beside it, check-flat with its own extraction, since the run's parasitics are written
+# while it reads. Each full run writes its figures to runs/signoff.csv (--record), so that the
+# figures of record are those of the last full build. RELEASE=1 runs the sign-off command with
+# the release bars at both levels.
+SIGNOFF_ARGS := --record $(if $(RELEASE),--release)
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tkp_slice final-tkp_top || status=1; \
-	$(MAKE) -k -j 2 signoff-tkp_top layout-checks || status=1; \
-	$(MAKE) check-flat || status=1; \
+	$(MAKE) -k -j 3 signoff-tkp_top layout-checks check-flat FLAT_ARGS=--own-parasitics || status=1; \
 	exit $$status
 
 .PHONY: signoff-tkp_slice signoff-tkp_top layout-checks
 # Three cores while the top is built beside it; more where the top is already built.
 SLICE_JOBS ?= 3
 signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_final.cdl
-	signoff run signoff/tkp_slice.toml -j $(SLICE_JOBS) --record
+	signoff run signoff/tkp_slice.toml -j $(SLICE_JOBS) $(SIGNOFF_ARGS)
 
 signoff-tkp_top:
-	signoff run signoff/tkp_top.toml -j 12 --record
+	signoff run signoff/tkp_top.toml -j 12 $(SIGNOFF_ARGS)
 
 layout-checks:
 	status=0; \
@@ -67,23 +70,18 @@ layout-checks:
 	exit $$status
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
-# -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). That round
-# routes the whole level again, which moved its repaired paths by 0.3 to 0.6 ns (run R11), so a
-# patch round follows that routes only the nets that it changes.
-$(BUILD)/tkp_top/6_4_patch.odb: $(BUILD)/tkp_top/6_3_eco.odb flow/scripts/eco_patch.tcl \
-  flow/scripts/eco_extract.tcl flow/scripts/extract.tcl $(REPAIR_SCRIPTS)
+# -0.19 ns after extraction where the global route's estimate had -0.005 ns (run R10). A patch
+# round follows on the ECO round's own extracted wiring. Each round routes only the nets that it
+# changes.
+$(BUILD)/tkp_top/6_4_patch.odb: $(BUILD)/tkp_top/6_3_eco.odb flow/scripts/eco_patch.tcl $(ECO_SCRIPTS)
 	$(call stage,6_4_patch,env STAGE_INPUT=6_3_eco.odb $(OPENROAD) flow/scripts/eco_patch.tcl)
 
 $(BUILD)/tkp_top/6_5_reroute.odb: $(BUILD)/tkp_top/6_4_patch.odb flow/scripts/eco_route.tcl \
   flow/scripts/extract.tcl flow/scripts/markers.tcl flow/scripts/slack.tcl
-	$(call stage,6_5_reroute,env STAGE_INPUT=6_4_patch.odb $(OPENROAD) flow/scripts/eco_route.tcl)
+	$(call stage,6_5_reroute,env STAGE_INPUT=6_4_patch.odb STAGE_OUTPUT=6_5_reroute $(OPENROAD) flow/scripts/eco_route.tcl)
 
-# TopMetal2 rows that cross the slices' edges, which the grid stage leaves in pieces (run R15)
-$(BUILD)/tkp_top/6_6_straps.odb: $(BUILD)/tkp_top/6_5_reroute.odb flow/scripts/eco_straps_tkp_top.tcl
-	$(call stage,6_6_straps,env STAGE_INPUT=6_5_reroute.odb $(OPENROAD) flow/scripts/eco_straps_tkp_top.tcl)
-
-$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_6_straps.odb
-$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_6_straps.odb
+$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_5_reroute.odb
+$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_5_reroute.odb
 
 .PHONY: patch-tkp_top
 patch-tkp_top: $(BUILD)/tkp_top/6_5_reroute.odb
