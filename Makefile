@@ -50,7 +50,7 @@ SIGNOFF_ARGS := --record $(if $(RELEASE),--release)
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tkp_slice final-tkp_top || status=1; \
-	$(MAKE) -k -j 3 signoff-tkp_top layout-checks check-flat FLAT_ARGS=--own-parasitics || status=1; \
+	$(MAKE) -k -j 3 signoff-tkp_top layout-checks logged-check-flat FLAT_ARGS=--own-parasitics || status=1; \
 	exit $$status
 
 .PHONY: signoff-tkp_slice signoff-tkp_top layout-checks
@@ -64,9 +64,17 @@ signoff-tkp_top:
 
 layout-checks:
 	status=0; \
-	for check in check-scan check-reset check-layout check-antenna; do \
-	  $(MAKE) $$check || status=1; \
+	for check in scan reset layout antenna; do \
+	  $(MAKE) logged-check-$$check || status=1; \
 	done; \
+	exit $$status
+
+# A project check run by make signoff keeps its output and exit status in build/check-NAME.log,
+# which the hand-off checklist reads.
+logged-check-%:
+	@mkdir -p $(BUILD)
+	@status=0; $(MAKE) --no-print-directory check-$* > $(BUILD)/check-$*.log 2>&1 || status=$$?; \
+	cat $(BUILD)/check-$*.log; echo "check-$*: exit $$status" | tee -a $(BUILD)/check-$*.log; \
 	exit $$status
 
 # The top takes an ECO round on its extracted wiring before fill: setup read -0.88 ns and hold
