@@ -45,8 +45,9 @@ ci: model-test
 # files run beside it, check-flat with its own extraction, since the run's parasitics are written
 # while it reads. Each full run writes its figures to runs/signoff.csv (--record), so that the
 # figures of record are those of the last full build. RELEASE=1 runs the sign-off command with
-# the release bars at both levels.
-SIGNOFF_ARGS := --record $(if $(RELEASE),--release)
+# the release bars at both levels instead. A release run compares its figures with the committed
+# record and cannot write one, so it follows a recorded run of the same commit's design.
+SIGNOFF_ARGS := $(if $(RELEASE),--release,--record)
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tkp_slice final-tkp_top || status=1; \
