@@ -44,7 +44,10 @@ if {$decap_area < 0.05 * $cell_area} {
 # The router counts a wire's area up to the SRAM's pin and leaves out the pin's own metal, which
 # the kit's deck adds: the event buffer's address pin A_ADDR[4] read 160.9 at routing and 235.5
 # against 220 with the strict deck (run R10). Each SRAM input that a cell drives gets a diode
-# beside its pin; inputs held by tie cells carry no long wire.
+# beside its pin, on the macro's edge that holds the pin; inputs held by tie cells carry no long
+# wire. The top's likelihood table faces its pins north, and diodes put under its south edge
+# drew 150 um detours into its inputs: A_DIN[13] broke the slew limit and the strict deck read
+# 248 at A_ADDR[2] (run R18).
 proc driven_by_logic {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -62,8 +65,14 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
     if {![driven_by_logic $net]} continue
     set box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] > [$macro_box yMin] + [$macro_box yMax]} {
+      set y [$macro_box yMax]
+    } else {
+      set y [expr {[$macro_box yMin] - [$diode getHeight]}]
+    }
     set cell [odb::dbInst_create $block $diode antenna_[incr diodes]]
-    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMin] - [$diode getHeight]}]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
   }
