@@ -349,3 +349,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 637,321
+   * - `R18 <r18_clean_build.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - ``make signoff`` of 09d198e from an empty build folder: SIGNOFF PASS, the same figures as R14
+     - +0.221
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,766
+   * - `R18 <r18_clean_build.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - ``make signoff`` of 09d198e from an empty build folder, 2 hours in all: SIGNOFF FAIL on electrical (one slew, one load at the likelihood table), check-antenna fails (248.2)
+     - +0.039
+     - 0
+     - +0.068 (fast); flat +0.016 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 634,429

@@ -15,16 +15,16 @@ tkp_slice,timed_endpoints,39714
 tkp_slice,wire_length_um,2.40669e+06
 tkp_top,bench_samples_per_cycle,8
 tkp_top,bench_trigger_latency_cycles,46
-tkp_top,cell_area_um2,637321
+tkp_top,cell_area_um2,634429
 tkp_top,core_area_um2,1.12327e+07
 tkp_top,die_area_um2,1.13561e+07
-tkp_top,excepted_endpoints,8442
+tkp_top,excepted_endpoints,8440
 tkp_top,exceptions,22
-tkp_top,hold_slack_ns,0.0725
+tkp_top,hold_slack_ns,0.068192
 tkp_top,max_delays_ns,16.333
 tkp_top,period_ns,8.333
-tkp_top,power_mw,250.704
-tkp_top,setup_slack_ns,0.056776
+tkp_top,power_mw,250.68
+tkp_top,setup_slack_ns,0.038749
 tkp_top,synth_cells,32620
-tkp_top,timed_endpoints,25281
-tkp_top,wire_length_um,3.01923e+06
+tkp_top,timed_endpoints,25280
+tkp_top,wire_length_um,3.02427e+06
