@@ -8,86 +8,84 @@ layers, sums an electron likelihood and issues a 16-bit trigger word. Raw filter
 in each slice's event buffer until the level-1 decision and are then drained over a 32-bit
 readout link on its own clock.
 
-![routed tkp_slice](runs/img/tkp_slice_routed.png)
-
-The routed slice of run R14 (event buffers in the west, logic in the east).
-
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed and filled top of run R17 on the R14 slice: four slices in a row, the center strip
-with the geometry table at the north edge and the likelihood table in its middle.
+The routed and filled top of run R18: four slices in a row, the center strip with the geometry
+table at the north edge and the likelihood table in its middle. The slice's own layout is in
+[R14](runs/r14_slice_tm2_fill.rst).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and notes for the chip team in
-[doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst), notes for the chip team in
+[doc/integration.rst](doc/integration.rst) and the hand-off views in
+[doc/handoff.rst](doc/handoff.rst).
 
 ## Status
 
-The design is **signed off**: `make signoff` of commit d2cd09a (run R17) gave SIGNOFF PASS
-tkp_slice (29 checks) and SIGNOFF PASS tkp_top (30 checks, drc and lvs included), and the
-project's own checks all passed: check-scan, check-reset, check-flat, check-layout and
-check-antenna. `signoff/pending` is empty and has been removed. The run took its stages from the
-build folder of R16, which their content digests found unchanged; the last build from an empty
-folder was R13's, and each stage whose inputs changed since was made again.
+The head is **not signed off**. `make signoff` of commit 09d198e ran from an empty build folder
+in a fresh clone in 2 hours and 2 minutes (run R18, against the five hours allowed). The slice
+gave SIGNOFF PASS (28 checks, lock not applicable in a fresh clone), and check-scan, check-reset,
+check-layout and check-flat passed. The top gave SIGNOFF FAIL on its electrical check, and
+check-antenna failed on its GDS:
 
-The slice of R14 has the power grid of R12 (TopMetal1 straps as its supply pins) and TopMetal2
-fill in 8 um bands between the places of the top's straps (30.4% of its area), which its abstract
-gives as obstructions. A diode stands beside every SRAM input that logic drives, and the strict
-antenna deck finds no marker in its GDS. Setup +0.221 ns, hold +0.013 ns, utilization 51.94%.
+- slew at the likelihood table's A_DIN[13], 0.6016 ns against 0.5952;
+- load on the read register likelihood_read_data[0], 338.8 fF against 300 at the slow corner;
+- strict antenna deck, 8 markers on 2 gates behind the table's A_ADDR[2] pin, ratio 248.2
+  against the tolerated 220.
 
-The top is built on the R14 slice. Its ECO round repairs against extracted wires and routes the
-level again, and a patch round then repairs once more and routes only the nets that it changed:
-setup +0.057 ns in the functional mode and +0.347 ns in shift, hold +0.073 ns at the fast corner,
-with no router or antenna violation. The input ports are repaired for hold as if their data came
-0.25 ns sooner, because flat, with the slices' registers counted, the mean clock arrival that
-their budgets count from comes up to 0.175 ns earlier than at the top alone. Without that
-allowance on the sample and scan inputs, flat hold missed by 6 and 16 ps (R16); with it, flat
-hold is +0.014 ns (R17).
+All three stand in `signoff/pending` with their causes. The diodes that the global-route stage
+puts at SRAM inputs went under the table's south edge while its pins face north. The stage now
+places them on the pin's edge, which is committed after 09d198e and not yet rebuilt. The read
+register's load, which comes from the patch round moving the register to the table's pins, has
+no fix yet.
 
-Two weaknesses remain, and neither fails a check. A stage after routing lays again the TopMetal2
-rows that cross the slices' edges, which the grid stage leaves in pieces (R15); the fix belongs in
-the grid stage, where it would route the whole top again. The top's detailed routing took 214
-minutes in R15, most of them in three single-thread iterations of its second antenna round.
+Run R17 signed off both levels at commit d2cd09a, on stages carried over from earlier build
+folders, with every project check passing. R18 is the first build from an empty folder since R13.
+It carries the build-time fixes (TopMetal1 tracks at a legal pitch, antenna values in the
+slice's abstract, whole TopMetal2 rows in the grid stage, an ECO round that routes only what it
+changed, and twelve threads at every stage). The top took 53 minutes from synthesis to GDS,
+against about six and a half hours in R15, on a faster host (see R18 for the split).
+
+Release 1.0 is not made. A release run compares its figures with the committed record, so it
+follows a recorded clean run whose checks all pass.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
-that of commit 6c91c91, and the remaining misses are in the layout. The outline of each level is
-fixed in the specification.
-
-Figures below name their run. Slice figures come from the slice RTL of commit 6c91c91 and top
-figures from the RTL of commit 13e2bcf, both unchanged at the head. Top figures of run R17 come
-from the flow of commit d2cd09a, the same as the head's, and slice figures of run R14 from the
-flow of commit 8943557 (the slice's flow files are unchanged since).
+that of commit 6c91c91, both unchanged at the head. Figures below come from run R18 (commit
+09d198e) unless they name another run.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
-| Samples a cycle, slice | at least 2.0 | 2.000 | slice bench, workload | met |
-| Samples a cycle, top | at least 8.0 | 8.000 | top bench, workload | met |
-| Last sample to last tracklet | at most 34 cycles | 31 | slice bench, every timed run | met |
-| Last sample to trigger word | at most 50 cycles | 46 | top bench, workload (43 to 48 over the runs), RTL of 13e2bcf | met |
-| Slice size | about 16,000 cells (estimate) | 48,956 cells, 45,950 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), [R3](runs/r03_placement_final_rtl.rst) | planned size corrected in the specification |
-| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells | R17, sign-off size | planned size corrected in the specification |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); sign-off slack 42 of 42 | [R14](runs/r14_slice_tm2_fill.rst) build, [R17](runs/r17_make_signoff.rst) sign-off slack | met |
-| Setup at placement, top | WNS no worse than -0.42 ns | +0.128 ns | R11 | met |
-| Setup and hold after routing, top | no negative slack | setup +0.057 ns (func) and +0.347 ns (shift), hold +0.199 ns (slow) and +0.073 ns (fast), final timing; sign-off slack 39 of 39 | [R17](runs/r17_make_signoff.rst), final timing and sign-off slack | met |
-| Slew, load and fanout, top | Liberty's and the SDC's limits | every pin within them (electrical 19 of 19) | R17, sign-off electrical | met |
-| Slice utilization (specification's definition) | 52% within two points | 51.94% routed | [R14](runs/r14_slice_tm2_fill.rst), check-layout | met |
-| Channels between slices | at most 20 um | 20 and 20 | floorplan check | met |
-| Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R17, sign-off antenna; R14, check-antenna | met |
-| Antenna, top | zero | 0 nets by the sign-off command (it leaves out the slices' inputs, for want of ANTENNAGATEAREA in the abstract); strict deck on the whole GDS: 10 markers on 2 gates at ratios up to 218.0 against the rule's 200, which the check tolerates up to 220 as the sign-off notes allow | R17, sign-off antenna and check-antenna | met |
-| Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R17, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.07% (0.78 mV), VSS 0.09% (1.06 mV) at 250.7 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R17, sign-off power and ir | met |
-| Decap | at least 5% of cell area | slice 5.47%, top 5.39% | R17, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.44%, farthest 156.6 um | R17, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | every rule passes at the slice (TopMetal2 fill at 30.4%) and on the whole chip | R17, sign-off drc at both levels | met |
-| DRC and LVS, slice | no violation | DRC 3 of 3, every rule of the kit's decks (TM2.c included); LVS 10 of 10 | R17, sign-off drc and lvs on the R14 GDS | met |
-| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R17, sign-off drc and lvs | met |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R17, sign-off mutants | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20; survivors 2 (an enable that simulation finds redundant, not proved), 22, 24 and 25 (no effect at the ports), 103 (control: a table enable never reset) | R17, sign-off mutants | met |
-| Coverage, lines and branches | 90% each | slice passes; top 99.9% and 97.8% | R8, CI | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R17, check-scan | met |
-| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R17, check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.057 ns (func, slow), hold +0.014 ns (fast), +0.045 ns (typical) and +0.096 ns (slow) in both modes; R16 before the input-port hold allowance: -0.006 ns (func) and -0.016 ns (shift) at the fast corner | [R17](runs/r17_make_signoff.rst), check-flat | met |
+| Samples a cycle, slice | at least 2.0 | 2.000 | R18, sign-off goals (slice bench, workload) | met |
+| Samples a cycle, top | at least 8.0 | 8.000 | R18, sign-off goals (top bench, workload) | met |
+| Last sample to last tracklet | at most 34 cycles | 31 | R18, sign-off goals (slice bench) | met |
+| Last sample to trigger word | at most 50 cycles | 46 | R18, sign-off goals (top bench; 43 to 48 over the runs) | met |
+| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R18, sign-off goals | met |
+| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R18, sign-off goals | met |
+| Slice size | about 16,000 cells (estimate) | 48,954 cells at synthesis, 45,947 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R18 sign-off size | planned size corrected in the specification |
+| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells at synthesis, 29,547 without buffers and ties | R18, sign-off size | planned size corrected in the specification |
+| Whole block, placed cells | about 78,000 (estimate) | 265,704: four slices of 56,373 and the top's 40,212 standard cells (decap and fill aside), and 10 SRAMs | R18, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
+| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R18, sign-off slack (port items) | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.221 ns, hold +0.013 ns (fast); 42 of 42 | R18, sign-off slack | met |
+| Setup and hold after routing, top | no negative slack | setup +0.039 ns (func, slow), hold +0.068 ns (fast); 39 of 39 | [R18](runs/r18_clean_build.rst), sign-off slack | met (18 ps less setup than R17) |
+| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R18, sign-off electrical | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | 2 pins over: A_DIN[13] slew 0.6016 ns (0.5952), likelihood_read_data[0] 338.8 fF (300) | R18, sign-off electrical | **missed**, pending |
+| Slice utilization (specification's definition) | 52% within two points | 51.94% | R18, check-layout | met |
+| Channels between slices | at most 20 um | 20 and 20 | R18, check-layout | met |
+| Antenna, slice | zero | 0 by the sign-off command; 0 markers with the strict deck | R18, sign-off antenna; hand-off strict deck on R18's GDS | met |
+| Antenna, top | zero | 0 nets by the sign-off command, now with the slices' pin gate areas; strict deck: 8 markers on 2 gates, ratio 248.2 against the rule's 200 (220 tolerated) | R18, sign-off antenna and check-antenna | **missed**, pending |
+| Static IR drop, slice | 0.6% | VDD 0.09% (1.1 mV), VSS 0.03% at 52.2 mW | R18, sign-off ir | met |
+| Static IR drop, top | 1.0% | VDD 0.066% (0.79 mV), VSS 0.089% (1.07 mV) at 250.7 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R18, sign-off power and ir | met |
+| Decap | at least 5% of cell area | slice 5.47%, top 5.42% | R18, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 155.5 um; top 2.47%, farthest 96.7 um | R18, check-layout | met |
+| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R18, sign-off drc | met |
+| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R18, sign-off drc and lvs | met |
+| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R18, sign-off drc and lvs | met |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R18, sign-off mutants | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors as listed in [R17](runs/r17_make_signoff.rst) | R18, sign-off mutants | met |
+| Coverage, lines and branches | 90% each | slice 99.9% and 98.1%; top 99.9% and 97.8% | R18, sign-off coverage | met |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R18, check-scan | met |
+| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R18, check-reset | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.039 ns (func, slow), hold +0.016 ns (fast), +0.048 ns (typical), +0.100 ns (slow) in both modes | R18, check-flat | met |
 
 ## Layout of the repository
 
@@ -119,12 +117,20 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 check. `make cases` regenerates `tests/cases/` from the model, `make place-tkp_slice` and
 `make place-tkp_top` run the flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice views-final-tkp_slice` first).
 
-`make signoff` builds both levels to filled GDS, runs `signoff run --record` at the slice
-(-j 3, or `SLICE_JOBS`) while the top is built on its views, then at the top (-j 12) once both
-have ended, since the top's lvs takes the slices from the slice's report. The project's own
-checks on the top's files (`check-scan`, `check-reset`, `check-layout`, `check-antenna`) run
-beside the top's run, and `check-flat` follows it, since it reads that run's parasitics. Every
-one of them runs even when an earlier one fails, and the target fails if any did. The slice takes
-about 80 minutes to build and the top about six hours at its twelve threads; a stage whose inputs
-have the same content as at its last run is not run again. On a built tree the sign-off runs take
-46 minutes (slice, ten cores) and 86 minutes (top), and the checks about an hour beside them (R16, R17).
+`make signoff` builds both levels to filled GDS and runs the sign-off command with `--record`
+at both levels. The top is synthesized while the slice is built, and the slice's sign-off runs
+(-j 3, or `SLICE_JOBS`) while the top is built on its views. The top's sign-off (-j 12) starts
+once both have ended, since its lvs takes the slices from the slice's report. The project's own
+checks (`check-scan`, `check-reset`, `check-layout`, `check-antenna`, and `check-flat` on its own
+extraction) run beside it, and each keeps its output in `build/check-NAME.log`. Every one of them
+runs even when an earlier one fails, and the target fails if any did. A stage whose inputs have
+the same content as at its last run is not run again. From an empty folder the whole run took 2
+hours and 2 minutes in R18: the slice 28 minutes, the top 53, the slice's sign-off 36 beside the
+top, and the top's sign-off 42 with the checks beside it. `make signoff RELEASE=1` runs the
+sign-off command with `--release` instead, which compares the figures with the committed
+`runs/signoff.csv` and cannot write it, so it follows a recorded run of the same design.
+
+`make handoff` builds the hand-off views and reports of both levels from the final databases and
+the sign-off reports into `build/handoff/LEVEL/` ([doc/handoff.rst](doc/handoff.rst)).
+
+The project needs the `signoff` command, which judges every result.
