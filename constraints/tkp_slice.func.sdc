@@ -41,6 +41,11 @@ set to_top [get_ports {trk_valid trk_data[*] trk_last rd_valid rd_data[*] rd_las
 set_output_delay {*}$outside -max 6.333 $to_top
 set_output_delay {*}$outside -min 0.0 $to_top
 
+# Scan enable, timed only while the flow's repairs free it. Held to a core period, the tree that
+# meets this meets the shift mode's 40 ns too, and it gets the same hold repair.
+set_input_delay {*}$outside -max 2.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
 # Scan chains, timed like the other ports from the top
 set_input_delay {*}$outside -max 6.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]

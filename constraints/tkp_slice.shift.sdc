@@ -6,8 +6,7 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# The tester holds shift on and drives reset directly
-set_case_analysis 1 [get_ports scan_en]
+# The tester drives reset directly
 set_case_analysis 1 [get_ports test_mode]
 
 # Derates
@@ -22,8 +21,9 @@ set_load 0.020 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# Every port at the tester's budget
-set inputs [get_ports {rst_n smp_* trk_ready rd_ready cfg_valid cfg_data[*] evt_valid evt_accept evt_number[*] scan_in[*]}]
+# Every port at the tester's budget. scan_en is data too: the tester drops it after the last
+# shift edge, and it must settle at every SE and SCE pin before the capture edge.
+set inputs [get_ports {rst_n smp_* trk_ready rd_ready cfg_valid cfg_data[*] evt_valid evt_accept evt_number[*] scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 10.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 10.0 [all_outputs]

@@ -53,6 +53,14 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
+# Scan enable, timed only while the flow's repairs free it. Held to a core period, the tree that
+# meets this meets the shift mode's 40 ns too, and it gets the same hold repair. Its paths into
+# the other domain fall under the crossings' bound below.
+foreach clock [list $core $link] {
+  set_input_delay {*}$clock -max 2.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$clock -min 0.0 -add_delay [get_ports scan_en]
+}
+
 # Scan ports, with a clock each for completeness
 set link_scan_in [get_ports {scan_in[19]}]
 set link_scan_out [get_ports {scan_out[19]}]

@@ -7,8 +7,7 @@ create_clock -name link_clk -period 40.0 [get_ports link_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk link_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk link_clk}]
 
-# The tester holds shift on and drives reset directly
-set_case_analysis 1 [get_ports scan_en]
+# The tester drives reset directly
 set_case_analysis 1 [get_ports test_mode]
 
 # Derates
@@ -39,6 +38,17 @@ set_input_delay {*}$link -max 10.0 $link_inputs
 set_input_delay {*}$link -min 0.0 $link_inputs
 set_output_delay {*}$link -max 10.0 $link_outputs
 set_output_delay {*}$link -min 0.0 $link_outputs
+
+# Scan enable, launched by the tester and read by the flops of both domains. It must settle at
+# every SE and SCE pin between the last shift edge and the capture edge.
+foreach clock [list $core $link] {
+  set_input_delay {*}$clock -max 10.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$clock -min 0.0 -add_delay [get_ports scan_en]
+}
+# The tester times scan_en against each clock on its own. Launched on one clock and read on the
+# other, it must still settle within the shift period, which replaces the crossings' 8 ns here.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks link_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks link_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets
 set_input_delay {*}$core 0.0 [get_ports rst_n]
