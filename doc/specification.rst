@@ -195,8 +195,13 @@ link_clk    link_clk    8.0 ns (125 MHz)    serializer's local oscillator, unrel
 
 Both clocks run at 25 MHz (40 ns) in scan shift. Uncertainty is 250 ps for setup and 50 ps for
 hold on every clock, with 5% derates early and late, and the SDC clock names are the port names.
-There are two modes, each with its own SDC per level: ``func`` holds scan_en and test_mode at 0
-by case analysis, and ``shift`` holds both at 1. The slice has clk only.
+There are two modes, each with its own SDC per level. ``func`` holds scan_en and test_mode at 0
+by case analysis. ``shift`` holds test_mode at 1 and times scan_en as data, launched by the tester
+10 ns after the clock edge at the latest, to every SE and SCE pin, so that it settles between the
+last shift edge and the capture edge. Where scan_en launched on one clock is read by the other
+clock's flops, it is bounded by the 40 ns shift period instead of the crossings' 8 ns. The
+functional SDCs give scan_en 2 ns, which only the flow's repairs see (they free scan_en), so the
+tree is buffered and hold-repaired against one core period. The slice has clk only.
 
 ``rst_n`` resets the core domain and ``link_rst_n`` the link domain. Each is synchronized once
 at the top by a two-stage synchronizer in its own domain. The core reset then reaches each
@@ -379,3 +384,56 @@ The project's own scripts cover what the sign-off command does not: a scan shift
 through every chain, a four-state reset simulation in Icarus, flat timing across the hierarchy,
 slice utilization, channel widths, decap share, spare share and distance, and the antenna rules
 at the slice boundary on the final GDS.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants check of the sign-off command leaves two survivors in the slice's draw and five in
+the top's, numbered as in its mutants report. We worked each one through against the interface
+document and found no stimulus with a defined outcome that changes an output, so each has a
+reason here instead of a test. We also ran them in simulation with a core reset that falls in
+the second half of a clock cycle, placed while sample words are written or while the matcher
+looks tracklets up, and their outputs matched the unmutated design's.
+
+In the slice:
+
+* 11 (main draw), ``tkp_sram_512x32`` line 15, the clock at A_CLK of event buffer 1 inverted.
+  Port A then writes each word half a cycle early, on the falling edge, with the same registered
+  enable, address and data. A read could only see this at the next rising edge, but a slot is
+  written only after it has been freed and read only after the lane has closed its event. A reset
+  that falls between the two edges adds one write, to a slot that the next event stored there
+  rewrites in full before it is read.
+* 12 (main draw), ``tkp_clock_gate`` line 9, the clock at CLK of pad 8's pedestal gate inverted.
+  The pedestal of pad 8 is then loaded half a cycle early, on the falling edge of the write
+  strobe's cycle. Only a pad-8 sample taken in the cycle of the data byte would see this (a
+  register read cannot, because no read byte is parsed in the cycle of a write strobe). Such a
+  write falls inside an open event, where the interface document leaves its effect undefined
+  (Spurwing-TKP interface, Slice registers), and the generator refuses lane register writes within
+  12 cycles of a taken sample.
+
+In the top:
+
+* 2 (main draw), ``tkp_fit_entry`` line 90 in entry 0 of slice 1, the write condition of
+  sum_event stuck at 1. The entry's sum_event then follows the event parity of the shared sum
+  register in every cycle instead of only when the entry is written. The two values differ only
+  from the fifth cycle after event_end, once a hit of the new event has passed the sum register,
+  and hold_load has marked the entry stale in the fourth, so a hit of entry 0 takes none of the
+  entry's sums with either value.
+* 22 (main draw), ``tkp_tracklet_collector`` line 39, word_data never reset. The matcher reads a
+  layer's word only while its word_valid is high. word_valid is reset and is set only at an edge
+  that also loads word_data, so a word kept through a reset is replaced before it is read.
+* 24 (main draw), ``tkp_sram_512x32`` line 15, the clock at A_CLK of event buffer 0 of slice 0
+  inverted. This is slice mutant 11 in another instance, with the same reason. The top's core
+  reset is asserted asynchronously, so the extra write at a reset can happen here too, and it is
+  overwritten in the same way.
+* 25 (main draw), ``tkp_table_512x32`` line 19, A_REN of the geometry table stuck at 1. A table
+  write then also puts the written word on port A's read data, where the design leaves the last
+  read word. The matcher's read data register behind port A is used only in the cycle after it
+  takes the result of a port-A read (by the projection of a lookup, or by the reply of a table
+  read three cycles after the access is taken), and a write taken in the next cycle reaches it
+  one edge later.
+* 103 (control draw), ``tkp_matcher`` line 302, table_b_enable never reset. The flop then keeps
+  its value after a core reset falls only until the next clock edge, where it loads lookup_b,
+  which is 0 in reset because pending and word_valid are reset. The port-B read of address 0 that
+  this may add changes only the port-B read data registers, which only the projection stage of a
+  port-B lookup uses, and such a lookup always reads its own word first.

@@ -149,11 +149,12 @@ $(HANDOFF)/$(1)/reports/antenna.txt: $(SIGNOFF_OUT)/$(1)/report.json $(SIGNOFF_O
 
 # The checklist reads the checkout's commit, so it is written on every run
 $(HANDOFF)/$(1)/checklist.md $(HANDOFF)/$(1)/reports/checklist.txt &: $(SIGNOFF_OUT)/$(1)/report.json \
-  signoff/$(1).limits.toml $(CHECK_LOGS) $(HANDOFF)/$(1)/reports/antenna_strict.log $(BUILD)/$(1)/6_final.gds \
-  $(BUILD)/$(1)/6_final.odb flow/scripts/handoff_checklist.py FORCE
+  signoff/$(1).limits.toml $(CHECK_LOGS) $(HANDOFF)/$(1)/reports/antenna_strict.log $(HANDOFF)/$(1)/reports/abstract.txt \
+  $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.odb flow/scripts/handoff_checklist.py FORCE
 	$$(call handoff_run,$(PYTHON) flow/scripts/handoff_checklist.py --level $(1) --run $(RUN) --build $(BUILD) \
 	  --signoff $(SIGNOFF_OUT)/$(1) --limits signoff/$(1).limits.toml --modes $(HANDOFF_MODES) \
-	  --logs $(CHECK_LOGS) $(HANDOFF)/$(1)/reports/antenna_strict.log --out $(HANDOFF)/$(1)/checklist.md.partial,\
+	  --logs $(CHECK_LOGS) $(HANDOFF)/$(1)/reports/antenna_strict.log $(HANDOFF)/$(1)/reports/abstract.txt \
+	  --out $(HANDOFF)/$(1)/checklist.md.partial,\
 	  $(HANDOFF)/$(1)/reports/checklist.txt)
 	$$(call handoff_keep,$(HANDOFF)/$(1)/checklist.md)
 

@@ -301,6 +301,11 @@ class Checklist:
                            "scripts/checks/layout_figures.py")
         self.project_check("Spare cells, farthest cell from one, um", f"layout_{level}_spare_distance_um",
                            "scripts/checks/layout_figures.py")
+        self.project_group("Abstract, every supply strap a whole pin clear of obstructions",
+                           rf"abstract_{level}_(VDD|VSS)_(straps_missing|pins_covered)", "0",
+                           "flow/scripts/handoff_lef.tcl",
+                           lambda found: f"{sum(int(entry[0]) for entry in found.values())} straps missing or "
+                                         f"covered, {len(found)} figures (VDD and VSS)")
         self.ir()
         self.antenna()
         self.drc()

@@ -8,9 +8,13 @@ set lines [split [read $handle] \n]
 close $handle
 
 # Pins, their antenna values and the obstruction layers of the abstract
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pins {}
+set pin_shapes {}
 set obstruction_layers {}
+set obstruction_shapes {}
 set pin ""
+set layer ""
 set in_obstructions 0
 set macro ""
 foreach line $lines {
@@ -19,14 +23,18 @@ foreach line $lines {
     dict set pins $pin {}
   } elseif {$pin ne "" && [regexp {^\s+(ANTENNA\w+)} $line -> keyword]} {
     dict lappend pins $pin $keyword
+  } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+  } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    dict lappend pin_shapes $pin [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
   } elseif {$pin ne "" && $line eq "  END $pin"} {
     set pin ""
   } elseif {$line eq "  OBS"} {
     set in_obstructions 1
   } elseif {$in_obstructions && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
     dict incr obstruction_layers $layer 0
-  } elseif {$in_obstructions && [regexp {^\s+RECT } $line]} {
+  } elseif {$in_obstructions && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
     dict incr obstruction_layers $layer
+    dict lappend obstruction_shapes $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
   } elseif {$in_obstructions && $line eq "  END"} {
     set in_obstructions 0
   }
@@ -108,6 +116,71 @@ if {[llength $without]} {
   lappend problems "[llength $without] pins lack antenna values that their nets call for: [lrange $without 0 9]"
 }
 
+# Supply pins: every strap of the pin layer that runs the level's length or height, whole, and no
+# obstruction over them
+set width [[$block getDieArea] dx]
+set height [[$block getDieArea] dy]
+set supply_lines {}
+foreach net_name {VDD VSS} {
+  if {![dict exists $pin_shapes $net_name]} {
+    lappend problems "$net_name has no pin shape in the abstract"
+    continue
+  }
+  set layers [lsort -unique [lmap shape [dict get $pin_shapes $net_name] {lindex $shape 0}]]
+  if {[llength $layers] != 1} {
+    lappend problems "$net_name pins lie on [llength $layers] layers ($layers), not on one"
+    continue
+  }
+  set pin_layer [lindex $layers 0]
+  set shapes_given [lsort -unique [lmap shape [dict get $pin_shapes $net_name] {lrange $shape 1 end}]]
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $pin_layer} continue
+      if {[$box getDX] >= 0.8 * $width || [$box getDY] >= 0.8 * $height} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set straps [lsort -unique $straps]
+  set length_given 0
+  foreach shape $shapes_given {
+    lassign $shape x0 y0 x1 y1
+    set length_given [expr {$length_given + max($x1 - $x0, $y1 - $y0)}]
+  }
+  set length_straps 0
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    set length_straps [expr {$length_straps + max($x1 - $x0, $y1 - $y0)}]
+  }
+  set missing [lmap strap $straps {expr {$strap in $shapes_given ? [continue] : $strap}}]
+  set extra [lmap shape $shapes_given {expr {$shape in $straps ? [continue] : $shape}}]
+  if {[llength $missing] || [llength $extra]} {
+    lappend problems "$net_name: [llength $shapes_given] pin shapes on $pin_layer for [llength $straps] straps in the database, [llength $missing] straps not given whole (first [lrange $missing 0 1]), [llength $extra] shapes that are no strap"
+  }
+  set covered 0
+  if {[dict exists $obstruction_shapes $pin_layer]} {
+    foreach shape $shapes_given {
+      lassign $shape x0 y0 x1 y1
+      foreach rect [dict get $obstruction_shapes $pin_layer] {
+        lassign $rect ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+          incr covered
+          break
+        }
+      }
+    }
+  }
+  if {$covered} {
+    lappend problems "$net_name: $covered pin shapes on $pin_layer lie under the abstract's obstruction"
+  }
+  foreach {figure count} [list straps_missing [expr {[llength $missing] + [llength $extra]}] pins_covered $covered] {
+    lappend supply_lines "CHECK abstract_${design}_${net_name}_$figure $count 0 [expr {$count == 0 ? "PASS" : "FAIL"}]"
+  }
+  lappend supply_lines [format "supply %s: %d pin shapes on %s, %.2f um in all, for %d straps of %.2f um in the database" \
+    $net_name [llength $shapes_given] $pin_layer [expr {double($length_given) / $dbu}] [llength $straps] [expr {double($length_straps) / $dbu}]]
+}
+
 # Fill on a layer must stand in the abstract's obstructions, as wiring or as rows of fill
 set fill_layers {}
 foreach fill [$block getFills] {
@@ -123,10 +196,13 @@ puts "abstract $::env(LEF_FILE) of $design"
 puts "pins: [dict size $pins], signal pins $signal_pins, with antenna values $given"
 puts "obstructions: [join [lmap {layer count} $obstruction_layers {string cat "$layer $count"}] {, }]"
 puts "fill in the database: [join [lmap {layer count} $fill_layers {string cat "$layer $count"}] {, }]"
+foreach line $supply_lines {
+  puts $line
+}
 if {[llength $problems]} {
   foreach problem $problems {
     puts "error: $problem"
   }
   error "the abstract does not hold what the hand-off needs"
 }
-puts "abstract checked: every pin present, antenna values where the nets call for them, fill layers obstructed"
+puts "abstract checked: every pin present, antenna values where the nets call for them, every supply strap a whole pin clear of the obstructions, fill layers obstructed"
