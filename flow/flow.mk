@@ -30,8 +30,10 @@ include flow/tkp_top.mk
 
 # One stage: log, time, and show the log's end on failure. A fresh checkout gives every source a
 # new date, so a stage whose inputs (prerequisites and flow settings) have the same content as at
-# its last run only has its outputs touched.
-STAGE_SETTINGS = flow/flow.mk flow/$(DESIGN).mk $(wildcard flow/backend.mk)
+# its last run only has its outputs touched. Most stages read the level's SDC, which leaves the
+# floorplan's database as it was, so it counts as a setting: a changed scan_en budget left the
+# clock tree's database standing (run R22).
+STAGE_SETTINGS = flow/flow.mk flow/$(DESIGN).mk $(wildcard flow/backend.mk) $(wildcard constraints/$(DESIGN).func.sdc)
 define stage
 	@mkdir -p $(LEVEL_DIR)/logs $(LEVEL_DIR)/reports
 	@digest=$$(cat $(filter-out FORCE,$^) $(STAGE_SETTINGS) | sha256sum | cut -d' ' -f1); \
