@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw only the
 requirements and the plan. Each row below is a fault they showed with a worked case, what was
 done about it, and the test or run that covers it. A second reading of the plan against the
-requirements added rows DR13 to DR16.
+requirements added rows DR13 to DR16. Reading release 1.0 as an integrator reads a hand-off
+added rows RR1 to RR3.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,34 @@ requirements added rows DR13 to DR16.
        and ready in the same cycle.
      - protocol assertions in both benches (valid and data held until the transfer) with ready
        toggling in the slice runs ``slots`` and ``workload``
+   * - RR1
+     - Both SDCs held scan_en constant in the shift mode, so its net from the port to every SE and
+       SCE pin, across 7.6 mm and through the slices' pins, was timed nowhere. A tester that drops
+       scan_en after the last shift edge has no figure for how soon it may pulse the capture
+       clock.
+     - high
+     - The shift SDCs time scan_en as data from its port, with the tester's 10 ns, at both levels
+       (40 ns where one clock launches it and the other reads it). The slice's timing views leave
+       it free, so they carry its arcs to the top. The functional SDCs give it 2 ns at the slice
+       pin and 0 ns at the top port, which only the flow's repairs see, so its tree is buffered and
+       hold-repaired against one core period.
+     - sign-off slack in the shift mode at both levels and flat timing in the shift mode (run
+       R22); insertion delays at three corners in the integration notes
+   * - RR2
+     - The top's abstract gave VDD 3 whole TopMetal2 straps and 34 pieces over the center strip,
+       and hid the rest under the TopMetal2 obstruction, so a chip grid that taps the straps at
+       the five analysed places finds no pin over most slices.
+     - medium
+     - The abstract gives every strap that runs the level's length (the top's TopMetal2) or height
+       (the slice's TopMetal1) whole as a pin of its net, and the obstruction of that layer is cut
+       back around the pins.
+     - hand-off abstract check, which counts each net's pin shapes and their length against the
+       database's straps and was seen to fail on the slice's abstract with one strap cut out
+   * - RR3
+     - The README put the top's surviving mutants in a run record that does not list them, and the
+       slice survivors' reason was not written down.
+     - low
+     - Each survivor of both draws was worked through against the interface document. None has a
+       stimulus with a defined outcome that shows it, so each has its reason in the
+       specification.
+     - specification, Verification, Surviving mutants; the mutants check at both levels

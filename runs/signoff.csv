@@ -1,18 +1,18 @@
 name,figure,value
 tkp_slice,bench_samples_per_cycle,2
 tkp_slice,bench_tracklet_latency_cycles,31
-tkp_slice,cell_area_um2,950818
+tkp_slice,cell_area_um2,950776
 tkp_slice,core_area_um2,2.19615e+06
 tkp_slice,die_area_um2,2.23382e+06
 tkp_slice,excepted_endpoints,0
-tkp_slice,exceptions,4
-tkp_slice,hold_slack_ns,0.012963
+tkp_slice,exceptions,3
+tkp_slice,hold_slack_ns,0.009054
 tkp_slice,period_ns,8.333
-tkp_slice,power_mw,52.2192
-tkp_slice,setup_slack_ns,0.209794
+tkp_slice,power_mw,52.2082
+tkp_slice,setup_slack_ns,0.14509
 tkp_slice,synth_cells,48954
-tkp_slice,timed_endpoints,39714
-tkp_slice,wire_length_um,2.40304e+06
+tkp_slice,timed_endpoints,46339
+tkp_slice,wire_length_um,2.40345e+06
 tkp_top,bench_samples_per_cycle,8
 tkp_top,bench_trigger_latency_cycles,46
 tkp_top,cell_area_um2,634755
