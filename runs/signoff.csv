@@ -15,16 +15,16 @@ tkp_slice,timed_endpoints,46339
 tkp_slice,wire_length_um,2.40345e+06
 tkp_top,bench_samples_per_cycle,8
 tkp_top,bench_trigger_latency_cycles,46
-tkp_top,cell_area_um2,634755
+tkp_top,cell_area_um2,634514
 tkp_top,core_area_um2,1.12327e+07
 tkp_top,die_area_um2,1.13561e+07
-tkp_top,excepted_endpoints,8434
-tkp_top,exceptions,22
-tkp_top,hold_slack_ns,0.059009
-tkp_top,max_delays_ns,16.333
+tkp_top,excepted_endpoints,20742
+tkp_top,exceptions,23
+tkp_top,hold_slack_ns,0.072554
+tkp_top,max_delays_ns,56.333
 tkp_top,period_ns,8.333
-tkp_top,power_mw,251.361
-tkp_top,setup_slack_ns,0.079861
+tkp_top,power_mw,251.012
+tkp_top,setup_slack_ns,0.086557
 tkp_top,synth_cells,32620
-tkp_top,timed_endpoints,25277
-tkp_top,wire_length_um,2.99805e+06
+tkp_top,timed_endpoints,29380
+tkp_top,wire_length_um,3.00717e+06
