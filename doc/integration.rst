@@ -5,9 +5,9 @@ These notes are for the engineer who places ``tkp_top`` in the chip, between the
 its north edge and the serializer along its south edge. The formats and registers are in the
 interface document (Spurwing-TKP interface) and the views that come with the level in the hand-off
 document (Hand-off to chip integration). Every figure below comes from the final database of run
-R20 (commit 481012f) unless it names another run, and the released database of R21 (release 1.0)
-gave the same pins, clocks and exceptions. The pins, clocks and exceptions were printed
-by ``flow/scripts/integration_figures.tcl``, one corner a session:
+R22 (commit 1b21bd4, the flow of release 1.0.1) unless it names another run. The pins, clocks and
+exceptions were printed by ``flow/scripts/integration_figures.tcl``, and the delays of scan_en by
+``flow/scripts/scan_enable_delay.tcl``, one corner a session:
 
 .. code-block:: none
 
@@ -106,12 +106,12 @@ metal and the two nets alternate on it every 20 um, so the chip reaches the taps
 through pad openings or bumps on the straps, and not by TopMetal2 wiring across the block. A grid fed
 only at the west and east ends is not the case that was analysed.
 
-The abstract does not give every strap as a pin. Of the TopMetal2 shapes that it lists, VDD has
-34 pieces 1,056.96 um long over the center strip and 3 straps of 7,619.52 um, and VSS 35 pieces
-over the center strip, 2 whole straps, 4 pieces of about 1,626 um over single slices and 70 short
-pieces 23 um long in the channels. The rest of each strap lies under the abstract's TopMetal2
-obstruction. The chip must still join each strap at its five taps, as the analysis assumed; the
-GDS holds the whole straps.
+The abstract gives every strap whole as a pin of its net, 37 for VDD and 37 for VSS, each
+7,619.52 um long, which are exactly the straps that the analysis fed. Its TopMetal2 obstruction is
+cut back around them, so the chip can land on any strap anywhere along it. The hand-off's
+abstract check counts each net's pin shapes and their length against the final database. The
+slice's abstract does the same for its own TopMetal1 straps (40 VDD and 41 VSS), on which the
+top's TopMetal2 straps land.
 
 Keep-outs
 ---------
@@ -144,13 +144,13 @@ its own tree inside (its timing views carry it).
 ======================  ==================  ==================  ==================
 Sinks (min to max, ns)  slow                typical             fast
 ======================  ==================  ==================  ==================
-clk, top registers      1.800 to 4.541      1.182 to 2.878       0.821 to 1.974
-clk, tables             3.528 to 3.904     2.217 to 2.454      1.521 to 1.685
-clk, slices' clk pins   1.640 to 2.466      1.076 to 1.562       0.749 to 1.064
-link_clk, registers     0.578 to 0.653      0.365 to 0.416       0.243 to 0.280
+clk, top registers      1.723 to 4.318      1.132 to 2.757       0.786 to 1.914
+clk, tables             3.352 to 3.708      2.108 to 2.332       1.444 to 1.598
+clk, slices' clk pins   1.566 to 2.316      1.029 to 1.470       0.716 to 1.000
+link_clk, registers     0.513 to 0.589      0.324 to 0.373       0.214 to 0.249
 ======================  ==================  ==================  ==================
 
-The top's own registers spread over 2.7 ns at the slow corner. The earliest is a reset
+The top's own registers spread over 2.6 ns at the slow corner. The earliest is a reset
 distribution register in the bus strip, which takes the clock from the branch of its slice, and
 the latest a register of the matcher's stores in the center strip. Timing is closed on this tree,
 so the spread asks nothing of the chip beyond the budgets below.
@@ -175,14 +175,16 @@ Ports                                   Clock      Functional mode        Shift 
 ``scan_in``, ``scan_out``               clk;       false path             10 ns
                                         link_clk
                                         for 19
-``scan_en``, ``test_mode``              none       constant 0             constant 1
+``scan_en``                             clk and    constant 0             input 0 to 10 ns
+                                        link_clk
+``test_mode``                           none       constant 0             constant 1
 ======================================  =========  =====================  ===================
 
 An input budget of 3.3 ns means that the data must be at the pin at most 3.3 ns after the clock
 edge has reached the top's registers, and a minimum of 0 that it must not change before that.
 The flow repairs the command, sample and scan inputs for hold as if their data came 0.25 ns
 sooner, because flat, with the slices' registers in the mean, the reference comes up to 0.175 ns
-earlier. Flat timing across the hierarchy passed in R20 (setup +0.080 ns at the slow corner, hold +0.016 ns at the fast corner). A chip driver weaker than
+earlier. Flat timing across the hierarchy passed in R22 (setup +0.087 ns at the slow corner, hold +0.012 ns at the fast corner). A chip driver weaker than
 sg13g2_buf_2 or a load above 20 fF needs the top's timing checked again with its own values.
 
 Resets
@@ -225,7 +227,7 @@ Scan
 
 Full scan with muxed scan flops in 20 chains. Chains never mix clocks and never end on a
 synchronizer's first stage, and spare flops are in no chain. check-scan shifted through all 20
-chains of the routed top with its slices' netlists in R20.
+chains of the routed top with its slices' netlists in R22.
 
 ==========  ======================  ========  ======================
 Chains      Flops                   Clock     Length (flops)
@@ -236,10 +238,28 @@ Chains      Flops                   Clock     Length (flops)
 19          the top's link domain   link_clk  58
 ==========  ======================  ========  ======================
 
-In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns. Neither SDC times
-``scan_en`` or ``test_mode``, and no mode times a capture cycle, so a capture must give
-``scan_en`` time to settle across the die; that delay has not been measured. Clock gates take
-``scan_en`` on their scan enable. The SRAMs' BIST ports are tied off inside.
+In shift, ``test_mode`` is 1 and both clocks run at 40 ns. ``scan_en`` is timed as data: the
+tester may change it up to 10 ns after a clock edge (0 ns at the earliest), and it must settle at
+every SE and SCE pin before the next edge, so that the tester can drop it after the last shift
+edge and pulse the capture clock one shift period later. Where scan_en launched against one clock
+is read by the other clock's flops, it is held to the 40 ns period. Clock gates take ``scan_en``
+on their scan enable. The SRAMs' BIST ports are tied off inside.
+
+The insertion delay of ``scan_en`` from the top's port, with the SDCs' derates and driver, is
+below (early is the earliest early arrival, late the latest late arrival). The slices' pins are
+reached first; each slice adds its own tree from its pin to its 6,625 SCE pins.
+
+==============================  ===============  ===============  ===============
+Pins (early to late, ns)        slow             typical          fast
+==============================  ===============  ===============  ===============
+top, 4,098 SCE pins             0.853 to 5.835   0.509 to 3.433   0.320 to 2.044
+top, the four slices' pins      0.864 to 1.555   0.522 to 0.955   0.339 to 0.617
+slice, from its own pin         1.512 to 4.595   0.856 to 2.746   0.526 to 1.667
+==============================  ===============  ===============  ===============
+
+The latest flop of a slice thus sees ``scan_en`` about 6.2 ns after the top's port at the slow
+corner. In the shift mode the slice's own sign-off leaves +24.30 ns of setup (slow) and +0.489 ns
+of hold (fast) on these paths, and flat timing across the hierarchy passed in both modes (R22).
 
 What the GDS holds
 ------------------
@@ -247,13 +267,13 @@ What the GDS holds
 ===============================  =================================================================
 Content                          Figure
 ===============================  =================================================================
-metal fill                       570,079 shapes on Metal1 to TopMetal2 at the top, kept off the
+metal fill                       522,553 shapes on Metal1 to TopMetal2 at the top, kept off the
                                  slices' outlines (each slice holds its own)
 TopMetal2 fill in each slice     8 um bands between the top's straps, about 30% of the slice (R14)
 Activ and GatPoly fill           tiles everywhere outside cells and macros, up to the outline
 decap                            5.43% of the standard-cell area at the top, 5.47% in each slice
-spare cells                      2.46% of the top's instances, every cell within 98.95 um
-                                 of one; 1.64% in each slice, within 155.5 um
+spare cells                      2.46% of the top's instances, every cell within 112.7 um
+                                 of one; 1.64% in each slice, within 106.8 um
 antenna diodes                   a diode beside every SRAM input that logic drives (92 at the top,
                                  102 in each slice), and those of the router's antenna rounds
 ===============================  =================================================================
@@ -287,23 +307,30 @@ set_multicycle_path or a set_disable_timing.
 ========================================================================  ==========  ==========
 Exception                                                                 Functional  Shift
 ========================================================================  ==========  ==========
-``set_case_analysis`` on ``scan_en`` and ``test_mode``                    constants   constants
-``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``     4           4,036
-``set_false_path -hold -from [get_ports rst_n]``                          4           4,036
+``set_case_analysis`` on ``test_mode``                                    constant    constant
+``set_case_analysis`` on ``scan_en``                                      constant    --
+``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          58
+clk to link_clk
+``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          4,044
+link_clk to clk
+``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``     4           4,037
+``set_false_path -hold -from [get_ports rst_n]``                          4           4,037
 ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports link_rst_n]``  3           58
 ``set_false_path -hold -from [get_ports link_rst_n]``                     3           58
 ``set_false_path -from [get_ports {scan_in[*]}]``                         20          --
 ``set_false_path -to [get_ports {scan_out[*]}]``                          20          --
-``set_max_delay 8.0 -ignore_clock_latency``, clk to link_clk              40          40
-``set_max_delay 8.0 -ignore_clock_latency``, link_clk to clk              8           8
-``set_false_path -hold``, clk to link_clk                                 40          40
-``set_false_path -hold``, link_clk to clk                                 8           8
-total                                                                     150         8,284
+``set_max_delay 8.0 -ignore_clock_latency``, clk to link_clk              40          98
+``set_max_delay 8.0 -ignore_clock_latency``, link_clk to clk              8           4,052
+``set_false_path -hold``, clk to link_clk                                 40          98
+``set_false_path -hold``, link_clk to clk                                 8           4,052
+total                                                                     150         20,592
 ========================================================================  ==========  ==========
 
-The sign-off command records 8,434 excepted endpoints over both modes for the top and none
-for the slice, whose SDCs hold only the two constants in each mode. Almost all of the top's come
-from the shift mode, where ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` reaches
-the reset pin of every core register of the top and each slice's ``rst_n``, and ``link_rst_n``
-every link register. The maximum delay and the hold false path each count every one of them.
-The script's sum is the same.
+The sign-off command records 20,742 excepted endpoints over both modes for the top and none
+for the slice, whose SDCs hold only constants. Almost all of the top's come from the shift mode,
+where ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` reaches the reset pin of
+every core register of the top and each slice's ``rst_n``, and ``link_rst_n`` every link register.
+With ``scan_en`` timed there, its paths from one clock's launch into the other clock's flops add
+the SE pins of both domains to the crossings' bounds, where the 40 ns bound through ``scan_en``
+takes them. The maximum delays and the hold false paths each count every one of them. The
+script's sum is the same.
