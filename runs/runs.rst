@@ -429,3 +429,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 634,755
+   * - `R22 <r22_scan_enable.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - ``make signoff`` of 1b21bd4 from an empty build folder, scan_en timed in the shift mode: SIGNOFF PASS, recorded
+     - +0.145
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,776
+   * - `R22 <r22_scan_enable.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - the same run: crossings and clocks failed in the shift mode (raw resets unlisted, reset distribution registers over the port skew), both passed on its build once listed; every project check passes
+     - +0.087
+     - 0
+     - +0.073 (fast); flat +0.012 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 634,514
