@@ -39,8 +39,12 @@ SHA256SUMS               ``sha256sum`` over the folder                 none
 The abstract is the one the level above was built with. The hand-off checks it against the
 database before copying it: every pin must be there, a pin whose net reaches a cell input must
 carry ANTENNAGATEAREA and one that reaches a driver or diode ANTENNADIFFAREA, and every layer that
-holds fill must have obstructions. The check's output is ``reports/abstract.txt``. An abstract
-written before the antenna values were added (run R17 and earlier) fails it.
+holds fill must have obstructions. Each supply net's pin shapes must be exactly the straps of
+its pin layer that run the level's length or height (the top's TopMetal2, the slice's TopMetal1),
+whole, with no obstruction over them. The check's output is ``reports/abstract.txt``, whose CHECK
+lines the checklist reads. An abstract written before the antenna values were added (run R17 and
+earlier) fails it, as does one written before the supply straps were given whole (run R21 and
+earlier), or one with a strap cut out.
 
 The top's CDL holds the top, the slice's subcircuit from the slice's own CDL, and one black box
 for each SRAM, so that it is complete for LVS of the chip. The SDC files copied are those that
