@@ -449,3 +449,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 634,514
+   * - `R23 <r23_release.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - release 1.0.1: ``make signoff RELEASE=1`` of 9bdb578 from an empty build folder, SIGNOFF PASS in the release mode
+     - +0.145
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,776
+   * - `R23 <r23_release.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - the same build: sign-off rerun in the release mode at f19cb02 (top entries and record), SIGNOFF PASS; every project check passing
+     - +0.087
+     - 0
+     - +0.073 (fast); flat +0.012 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 634,514

@@ -10,7 +10,7 @@ readout link on its own clock.
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed and filled top of run R20: four slices in a row, the center strip with the geometry
+The routed and filled top of run R20 (release 1.0): four slices in a row, the center strip with the geometry
 table at the north edge and the likelihood table in its middle. The slice's own layout is in
 [R14](runs/r14_slice_tm2_fill.rst).
 
@@ -22,78 +22,81 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-**Release 1.0 is commit 9e9b431**, signed off by run [R21](runs/r21_release.rst):
-`make signoff RELEASE=1` of that commit in a fresh clone with an empty build folder, next to the
-locked limits, took 2 hours and 20 minutes (five allowed). Both levels gave SIGNOFF PASS in the
-release mode (slice 30 checks, top 31, lock and record among them), and check-scan, check-reset,
-check-layout, check-flat and check-antenna all passed, the strict antenna deck with no marker on
-either GDS. `make handoff RUN=R21` built every view and report of both levels from that build,
-and their checklists give 29 of 29 targets met for the slice and 34 of 34 for the top. Commits
-after 9e9b431 change only scripts' comments, records and documents.
+**Release 1.0.1 is commit f19cb02**, signed off by run [R23](runs/r23_release.rst). It times
+scan_en in the shift mode at both levels, gives every supply strap of both abstracts whole as a
+pin, and writes down why each surviving mutant cannot be seen at the ports (specification,
+Verification). R23 built both levels from an empty folder in a fresh clone of 9bdb578, which has
+the flow, constraints and slice configuration of f19cb02: the slice gave SIGNOFF PASS in the
+release mode and every project check passed. The top's sign-off in that run still read the older
+top configuration and record, so it was stopped, the clone was moved to f19cb02 (the top's
+sign-off entries and record only), and the top's sign-off was run again in the release mode on the
+same build, where it gave SIGNOFF PASS with its record equal to R22's. `make handoff RUN=R23`
+built every view, and the checklists give 30 of 30 targets met for the slice and 35 of 35 for the
+top (kept in runs/). The record comes from run [R22](runs/r22_scan_enable.rst), the same flow from
+an empty folder. Release 1.0 (commit 9e9b431, run [R21](runs/r21_release.rst)) stays buildable from its
+commit.
 
-The run before it, [R20](runs/r20_clean_build.rst) (commit 481012f), built the same design from an
-empty folder in 2 hours and 17 minutes. It failed only the release mode's comparison with the
-record of R18 (8,440 excepted endpoints against 8,434, a count that the tool compares exactly),
-and its figures became the record of 9e9b431. Every figure of R21 equals R20's, and the figures
-below come from both.
+Known weak points of release 1.0.1, each with its figure from R22:
 
-R20 carries the fixes for the misses of R18: diodes at SRAM inputs on the macro edge that holds
-the pin, the SRAMs' read registers put at their pins by the placement stage, and a last ECO round
-after the patch round that only sizes cells and swaps pins against the extracted wires, which took
-the top from -0.036 ns to +0.080 ns of setup (runs [R19](runs/r19_release_attempt.rst) and
-[R20](runs/r20_clean_build.rst)).
-
-Known weak points of release 1.0, each with its figure from R21:
-
-- The top's setup margin is +0.080 ns, on the group finder's check_onehot to in_window paths,
-  which have limited the top since R11. The patch round's repair is judged without parasitics
-  on the nets that it creates, and lost 0.16 ns in its reroute before the sizing round won it back.
-- The slice's fast hold is +0.013 ns at event buffer 1's A_DIN[4], 0.24 ps below R17's, and the
-  flat fast hold +0.016 ns.
-- The top's abstract gives only parts of the TopMetal2 straps as supply pins (doc/integration.rst).
-- The top's detailed routing still needs two antenna rounds (25 nets, then 2), a few minutes each.
-- No mode times a scan capture, so the settling time of scan_en across the die is not measured.
+- The release's own run was split as said above: one build, the slice's sign-off at 9bdb578 and
+  the top's at f19cb02. A single uninterrupted `make signoff RELEASE=1` of the named commit has not
+  been run yet.
+- The slice's fast hold is +0.009 ns at event buffer 1's A_DIN[4], 3.9 ps below release 1.0, and
+  the flat fast hold +0.012 ns (1.0: +0.016), since the scan_en tree's new repair moved that
+  corner of the slice. No fix was tried.
+- The top's setup margin is +0.087 ns, on the group finder's in_window paths, which have limited
+  the top since R11.
+- The top's detailed routing still needs antenna rounds after the first route.
+- The raw resets' crossings and the reset distribution registers in the shift mode are listed
+  with reasons, not proved (signoff/tkp_top.toml).
+- A core reset in the cycles between an event's end and its trigger word drops that word in the
+  RTL while the model still issues it, and no case puts a reset there, so the bench does not
+  check that window.
 - Power and drop rest on the typical corner and on the SRAMs' abstract power data, and are
   estimates (doc/handoff.rst).
 
+Release 1.1 (a layer mask as a metal-only ECO of the top on its spares) is under way on the
+branch `layer-mask`: the RTL, model and bench changes are patches in `eco/` with their own cases,
+and pass the patched bench; the ECO stage on the released database is not written yet.
+
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
-that of commit 6c91c91, both unchanged at the head. Figures below come from run R20 (commit
-481012f) unless they name another run; R21 (commit 9e9b431) gave the same figures.
+that of commit 6c91c91, both unchanged at the head. Figures below come from run R22 (commit
+1b21bd4, the flow of release 1.0.1) unless they name another run.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
-| Samples a cycle, slice | at least 2.0 | 2.000 | R20, sign-off goals (slice bench, workload) | met |
-| Samples a cycle, top | at least 8.0 | 8.000 | R20, sign-off goals (top bench, workload) | met |
-| Last sample to last tracklet | at most 34 cycles | 31 (27 to 31 over the bench's runs) | R20, sign-off goals (slice bench) | met |
-| Last sample to trigger word | at most 50 cycles | 46 (34 to 48 over the bench's runs) | R20, sign-off goals (top bench) | met |
-| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R20, sign-off goals | met |
-| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R20, sign-off goals | met |
-| Slice size | about 16,000 cells (estimate) | 48,954 cells at synthesis, 45,947 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R20 sign-off size | planned size corrected in the specification |
-| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells at synthesis, 29,547 without buffers and ties | R20, sign-off size | planned size corrected in the specification |
-| Whole block, placed cells | about 78,000 (estimate) | 265,706: four slices of 56,376 and the top's 40,202 standard cells (decap and fill aside), and 10 SRAMs | R20, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
-| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R20, sign-off slack (port items) | met |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.210 ns, hold +0.013 ns (fast); 42 of 42 | R20, sign-off slack | met |
-| Setup and hold after routing, top | no negative slack | setup +0.080 ns (func, slow), hold +0.059 ns (fast); 39 of 39 | [R20](runs/r20_clean_build.rst), sign-off slack | met |
-| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R20, sign-off electrical | met |
-| Slew, load and fanout, top | Liberty's and the SDC's limits | 19 of 19 | R20, sign-off electrical | met |
-| Slice utilization (specification's definition) | 52% within two points | 51.94% | R20, check-layout | met |
-| Channels between slices | at most 20 um | 20 and 20 | R20, check-layout | met |
-| Antenna, slice | zero | 0 nets by the sign-off command | R20, sign-off antenna | met |
-| Antenna, top | zero | 0 nets by the sign-off command, with the slices' pin gate areas; strict deck: no marker | R20, sign-off antenna and check-antenna | met |
-| Static IR drop, slice | 0.6% | VDD 0.092% (1.1 mV), VSS 0.033% (0.39 mV) at 52.2 mW | R20, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.078% (0.93 mV), VSS 0.089% (1.07 mV) at 251.4 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap | R20, sign-off power and ir | met |
-| Decap | at least 5% of cell area | slice 5.47%, top 5.43% | R20, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.46%, farthest 99.0 um | R20, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R20, sign-off drc | met |
-| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R20, sign-off drc and lvs | met |
-| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R20, sign-off drc and lvs | met |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12 move a write by half a cycle (event buffer 1's write clock, pad 8's pedestal clock gate), which no legal stimulus shows at the ports | R20, sign-off mutants | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors as listed in [R17](runs/r17_make_signoff.rst) | R20, sign-off mutants | met |
-| Coverage, lines and branches | 90% each | slice 99.9% and 98.1%; top 99.9% and 97.8% | R20, sign-off coverage | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R20, check-scan | met |
-| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R20, check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.080 ns (func, slow), hold +0.016 ns (fast), +0.050 ns (typical), +0.105 ns (slow) in both modes | R20, check-flat | met |
-| Sign-off, both levels, from an empty folder | SIGNOFF PASS | SIGNOFF PASS at both levels in the release mode, every project check passing | [R21](runs/r21_release.rst) | met |
+| Samples a cycle, slice | at least 2.0 | 2.000 | R22, sign-off goals (slice bench, workload) | met |
+| Samples a cycle, top | at least 8.0 | 8.000 | R22, sign-off goals (top bench, workload) | met |
+| Last sample to last tracklet | at most 34 cycles | 31 (27 to 31 over the bench's runs) | R22, sign-off goals (slice bench) | met |
+| Last sample to trigger word | at most 50 cycles | 46 (34 to 48 over the bench's runs) | R22, sign-off goals (top bench) | met |
+| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R22, sign-off goals | met |
+| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R22, sign-off goals | met |
+| Slice size | about 16,000 cells (estimate) | 48,954 cells at synthesis, 45,947 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R22 sign-off size | planned size corrected in the specification |
+| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells at synthesis, 29,547 without buffers and ties | R22, sign-off size | planned size corrected in the specification |
+| Whole block, placed cells | about 78,000 (estimate) | 265,691: four slices of 56,376 and the top's 40,187 standard cells (decap and fill aside), and 10 SRAMs | R22, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
+| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R22, sign-off slack (port items) | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.145 ns, hold +0.009 ns (fast); 42 of 42; scan_en in the shift mode +24.30 ns setup, +0.489 ns hold | R22, sign-off slack | met |
+| Setup and hold after routing, top | no negative slack | setup +0.087 ns (func, slow), hold +0.073 ns (fast); scan_en timed in the shift mode | [R22](runs/r22_scan_enable.rst), sign-off slack | met |
+| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R22, sign-off electrical | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | 19 of 19 | R22, sign-off electrical | met |
+| Slice utilization (specification's definition) | 52% within two points | 51.94% | R22, check-layout | met |
+| Channels between slices | at most 20 um | 20 and 20 | R22, check-layout | met |
+| Antenna, slice | zero | 0 nets by the sign-off command | R22, sign-off antenna | met |
+| Antenna, top | zero | 0 nets by the sign-off command, with the slices' pin gate areas; strict deck: no marker | R22, sign-off antenna and check-antenna | met |
+| Static IR drop, slice | 0.6% | VDD 0.092% (1.1 mV), VSS 0.033% (0.39 mV) at 52.2 mW | R22, sign-off ir | met |
+| Static IR drop, top | 1.0% | VDD 0.067% (0.80 mV), VSS 0.085% (1.02 mV) at 251.0 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap; the abstract gives all 37 straps of each net whole as pins | R22, sign-off power and ir | met |
+| Decap | at least 5% of cell area | slice 5.47%, top 5.43% | R22, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.46%, farthest 112.7 um | R22, check-layout | met |
+| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R22, sign-off drc | met |
+| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R22, sign-off drc and lvs | met |
+| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R22, sign-off drc and lvs | met |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12, each with its reason in the specification (Verification, Surviving mutants) | R22, sign-off mutants | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors 2, 22, 24, 25 and 103, each with its reason in the specification (Verification, Surviving mutants) | R22, sign-off mutants | met |
+| Coverage, lines and branches | 90% each | slice 99.9% and 98.1%; top 99.9% and 97.8% | R22, sign-off coverage | met |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R22, check-scan | met |
+| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R22, check-reset | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.087 ns (func, slow), hold +0.012 ns (fast), +0.046 ns (typical), +0.100 ns (slow) in both modes | R22, check-flat | met |
+| Sign-off, both levels, from an empty folder | SIGNOFF PASS | SIGNOFF PASS at both levels in the release mode, every project check passing, the top's sign-off run again after the clone moved to f19cb02 | [R23](runs/r23_release.rst) | met, in a split run |
 
 ## Layout of the repository
 
@@ -133,8 +136,8 @@ checks (`check-scan`, `check-reset`, `check-layout`, `check-antenna`, and `check
 extraction) run beside it, and each keeps its output in `build/check-NAME.log`. Every one of them
 runs even when an earlier one fails, and the target fails if any did. A stage whose inputs have
 the same content as at its last run is not run again. From an empty folder the whole run took 2
-hours and 17 minutes in R20: the slice 26 minutes, the top 66, the slice's sign-off 19 beside the
-top, and the top's sign-off 45 with the checks beside it. `make signoff RELEASE=1` runs the
+hours and 34 minutes in R22: the slice 28 minutes, the top 79, the slice's sign-off beside the
+top, and the top's sign-off 49 with the checks beside it. `make signoff RELEASE=1` runs the
 sign-off command with `--release` instead, which compares the figures with the committed
 `runs/signoff.csv` and cannot write it, so it follows a recorded run of the same design (the
 count of excepted endpoints must match the record exactly, run R20).
