@@ -469,3 +469,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 634,514
+   * - `R24 <r24_release.rst>`_
+     - tkp_slice
+     - 6c91c91
+     - release 1.0.1: ``make signoff RELEASE=1`` of 644b890 from an empty build folder in one run, SIGNOFF PASS in the release mode
+     - +0.145
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 950,776
+   * - `R24 <r24_release.rst>`_
+     - tkp_top
+     - 13e2bcf
+     - the same run: SIGNOFF PASS in the release mode, every project check passing; final database equal to R23's
+     - +0.087
+     - 0
+     - +0.073 (fast); flat +0.012 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 634,514

@@ -22,25 +22,20 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-**Release 1.0.1 is commit f19cb02**, signed off by run [R23](runs/r23_release.rst). It times
-scan_en in the shift mode at both levels, gives every supply strap of both abstracts whole as a
-pin, and writes down why each surviving mutant cannot be seen at the ports (specification,
-Verification). R23 built both levels from an empty folder in a fresh clone of 9bdb578, which has
-the flow, constraints and slice configuration of f19cb02: the slice gave SIGNOFF PASS in the
-release mode and every project check passed. The top's sign-off in that run still read the older
-top configuration and record, so it was stopped, the clone was moved to f19cb02 (the top's
-sign-off entries and record only), and the top's sign-off was run again in the release mode on the
-same build, where it gave SIGNOFF PASS with its record equal to R22's. `make handoff RUN=R23`
-built every view, and the checklists give 30 of 30 targets met for the slice and 35 of 35 for the
-top (kept in runs/). The record comes from run [R22](runs/r22_scan_enable.rst), the same flow from
-an empty folder. Release 1.0 (commit 9e9b431, run [R21](runs/r21_release.rst)) stays buildable from its
-commit.
+**Release 1.0.1 is commit 644b890**, signed off by run [R24](runs/r24_release.rst): one
+`make signoff RELEASE=1` of that commit in a fresh clone with an empty build folder, which gave
+SIGNOFF PASS at both levels in the release mode, with every project check passing, in 2 hours
+and 45 minutes. It times scan_en in the shift mode at both levels, gives every supply strap of
+both abstracts whole as a pin, and writes down why each surviving mutant cannot be seen at the
+ports (specification, Verification). Its flow, constraints and sign-off configuration are those
+of f19cb02, which run [R23](runs/r23_release.rst) had signed off in a split run. `make handoff
+RUN=R24` built every view, and the checklists give 30 of 30 targets met for the slice and 35 of
+35 for the top (kept in runs/). The record comes from run [R22](runs/r22_scan_enable.rst), and
+R24's figures equal it. Release 1.0 (commit 9e9b431, run [R21](runs/r21_release.rst)) stays
+buildable from its commit.
 
 Known weak points of release 1.0.1, each with its figure from R22:
 
-- The release's own run was split as said above: one build, the slice's sign-off at 9bdb578 and
-  the top's at f19cb02. A single uninterrupted `make signoff RELEASE=1` of the named commit has not
-  been run yet.
 - The slice's fast hold is +0.009 ns at event buffer 1's A_DIN[4], 3.9 ps below release 1.0, and
   the flat fast hold +0.012 ns (1.0: +0.016), since the scan_en tree's new repair moved that
   corner of the slice. No fix was tried.
@@ -96,7 +91,7 @@ that of commit 6c91c91, both unchanged at the head. Figures below come from run 
 | Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R22, check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R22, check-reset | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.087 ns (func, slow), hold +0.012 ns (fast), +0.046 ns (typical), +0.100 ns (slow) in both modes | R22, check-flat | met |
-| Sign-off, both levels, from an empty folder | SIGNOFF PASS | SIGNOFF PASS at both levels in the release mode, every project check passing, the top's sign-off run again after the clone moved to f19cb02 | [R23](runs/r23_release.rst) | met, in a split run |
+| Sign-off, both levels, from an empty folder | SIGNOFF PASS | SIGNOFF PASS at both levels in the release mode in one run of 644b890, every project check passing | [R24](runs/r24_release.rst) | met |
 
 ## Layout of the repository
 
