@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each row below is a fault they showed with a worked case, what was
 done about it, and the test or run that covers it. A second reading of the plan against the
 requirements added rows DR13 to DR16. Reading release 1.0 as an integrator reads a hand-off
-added rows RR1 to RR3.
+added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for release
+1.1's layer mask (Spurwing-TKP specification, Release 1.1: layer mask), and for them the last
+column names the test or run that will cover each.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,37 @@ added rows RR1 to RR3.
        stimulus with a defined outcome that shows it, so each has its reason in the
        specification.
      - specification, Verification, Surviving mutants; the mutants check at both levels
+   * - E1
+     - Register 1 at 0x84 (layer 3 masked, min_layers 4) and four tracklets with equal P in one
+       cycle. With only the matcher's ``present`` bits gated, the masked word still waits, is
+       looked up and sets ``in_window`` through the pair check, and the trigger word reports
+       layers 1111 where no group may be valid.
+     - high
+     - The mask acts at the null-word decision, one gate a layer, which feeds both the arrival
+       slots and the store enable. The paths through that gate are timed at the slow and fast
+       corners.
+     - patched top bench with each layer masked alone while all four layers send tracklets with
+       equal P in one cycle, at min_layers 3 and 4, bit-exact against the patched model
+   * - E2
+     - Every free site of the final database holds a filler, so a diode on a changed net would
+       move or replace cells of the base layers.
+     - high
+     - Antennas on the changed nets are mended by routing only, with a jump to a higher metal near
+       the gate, and never by a diode.
+     - sign-off antenna and frozen checks of the changed top; the strict antenna deck on its GDS
+   * - E3
+     - The project's checks read the base top's files (``scan_shift.py`` the placement's chain
+       report, ``flat_timing.py`` the base final database, ``reset_sim.py`` the base synthesis
+       netlist), and on the changed top they would judge release 1.0.1.
+     - medium
+     - Each check takes the level's database, netlist, chain report and RTL as arguments, and the
+       ECO stage writes its own chain report.
+     - the checks on the changed top's files, each seen to fail once when given the base top's
+       chain report or netlist
+   * - E4
+     - The layout check counts every instance named ``spare*``, and spares that the ECO has used
+       still count toward the 1.5% share and the 200 um distance.
+     - low
+     - The ECO stage writes the list of spares that it used, and the layout check counts them
+       out.
+     - layout check on the changed top, with the used spares listed in its output

@@ -357,6 +357,49 @@ a row lies more than 160 um from a spare. Metal fill is added to the routed data
 before extraction, so timing is closed on the filled database, and active fill is added to the
 GDS.
 
+Release 1.1: layer mask
+-----------------------
+
+Release 1.1 adds a layer mask, with which the host can take any of the four layers out of
+matching. It is made as a metal-only ECO of ``tkp_top`` on its spare cells, and the slices, the
+floorplan and every placed cell of release 1.0.1 stay where they are. The sections above describe
+release 1.0.1 and hold for release 1.1 except where this one differs. The register and the
+matching rule as the host sees them are in the interface document (Spurwing-TKP interface, Top
+registers, and Layer mask under Matcher and trigger word).
+
+The mask is four flops, ``layer_mask``, in the top registers. A write to register 1 loads them
+from bits [7:4] with the same enable that loads ``min_layers`` from bits [2:0], and the core
+reset clears them as it sets ``min_layers``. They are clocked like ``min_layers``, from the
+settings clock gate, whose enable is high for every write to a top register and therefore for
+every write to register 1.
+
+In the matcher, bit k acts where a word of layer k is found to be null. The term
+``word_data[k] != 0`` feeds both the layer's arrival slots and the enable of its store, and one
+gate per layer clears it while the layer is masked. A masked word therefore takes no slot, never
+enters the waiting set or the lookup choice, and is never projected or checked against the
+window. Clearing only the ``present`` bits would not be enough. The word would still wait, be
+looked up and set its ``in_window`` bits through the pair check, and would then join groups. A
+masked layer's ``trk_last`` still completes the layer, and the matcher waits for that slice as in
+release 1.0.1. The slices do not see the mask at all.
+
+The change takes about 4 flops and 10 to 20 gates from the spares: the flops, their load and
+read multiplexers, and the four gates. The gates lie on the matcher's lookup path, from the
+collector's word register through the arrival slots to the lookup registers and to the enables
+of the store's clock gates. These paths must be timed at the slow and fast corners on the
+changed top. Every free site of the final database holds a filler, and a diode would move or
+replace cells of the base layers, so an antenna on a changed net is mended by routing alone
+(a jump to a higher metal near the gate). The ECO stage writes its own scan chain report and the
+list of spares that it used. The project's checks are given the changed top's own database,
+netlist, chain report and RTL, and the spare share and distance are counted without the used
+spares.
+
+The release 1.0.1 sources stay exactly as they are, so that ``make`` still rebuilds its
+database. The changes of release 1.1 to the RTL, the model and the testbenches are patches in
+``eco/``, applied to a copy of the sources by
+``make -f Makefile -f eco/eco.mk eco-source``, which builds the copy in
+``$(BUILD)/tkp_top_mask/src``. The copy is made again whenever a patch or a copied file
+changes content.
+
 Verification
 ------------
 
