@@ -1,6 +1,7 @@
 """Layout figures of one database, in openroad -python, for layout_figures.py."""
 import math
 import os
+import sys
 
 import openroad
 from openroad import Design, Tech
@@ -9,6 +10,7 @@ LEVEL = os.environ["LAYOUT_LEVEL"]
 DATABASE = os.environ["LAYOUT_ODB"]
 HALO = float(os.environ["LAYOUT_HALO"])
 SPARE_PREFIX = os.environ["LAYOUT_SPARE_PREFIX"]
+USED_SPARES = os.environ.get("LAYOUT_USED_SPARES", "")
 
 UTILIZATION = (50.0, 54.0)
 DECAP_SHARE = 5.0
@@ -116,8 +118,20 @@ check("decap_share_pct", 100.0 * decap_area / cell_area if cell_area else 0.0, f
 
 # Spares: their share of the instances, and how far the farthest cell lies from one
 # A spare's tie cell carries the spare's name with a suffix; it is not a spare of its own
+# Spares that an ECO wired into the logic are no longer spares
+used = set()
+if USED_SPARES:
+    with open(USED_SPARES) as handle:
+        used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    names = {inst.getName() for inst in cells}
+    unknown = sorted(used - names)
+    if unknown:
+        sys.exit(f"{LEVEL}: {len(unknown)} used spares are not in the database: {', '.join(unknown[:5])}")
+    print(f"{LEVEL}: {len(used)} spares used by the ECO, counted out: {', '.join(sorted(used)[:8])}"
+          + (" and more" if len(used) > 8 else ""))
 spares = [inst for inst in cells
-          if inst.getName().startswith(SPARE_PREFIX) and not inst.getMaster().getName().startswith("sg13g2_tie")]
+          if inst.getName().startswith(SPARE_PREFIX) and not inst.getMaster().getName().startswith("sg13g2_tie")
+          and inst.getName() not in used]
 share = 100.0 * len(spares) / len(cells) if cells else 0.0
 print(f"{LEVEL}: {len(spares)} spare cells named {SPARE_PREFIX}*")
 check("spare_share_pct", share, f">={SPARE_SHARE:g}", share >= SPARE_SHARE)

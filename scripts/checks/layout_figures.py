@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--odb", help="database (default build/LEVEL/6_final.odb, else 4_place.odb)")
     parser.add_argument("--halo", type=float, help="keep-out around macros in um (default: the flow's MACRO_HALO)")
     parser.add_argument("--spare-prefix", default=SPARE_PREFIX, help=f"name prefix of spare cells (default {SPARE_PREFIX})")
+    parser.add_argument("--used-spares", help="file naming the spare cells that an ECO wired in, one a line; "
+                                               "they count as logic, not as spares")
     parser.add_argument("--work", help="folder for the logs (default: a temporary one)")
     args = parser.parse_args()
     levels = args.level or list(LEVELS)
@@ -52,7 +54,9 @@ def main():
             need_file(odb, f"{level} database")
             halo = args.halo if args.halo is not None else flow_halo(level)
             env = dict(os.environ, LAYOUT_LEVEL=level, LAYOUT_ODB=odb, LAYOUT_HALO=str(halo),
-                       LAYOUT_SPARE_PREFIX=args.spare_prefix)
+                       LAYOUT_SPARE_PREFIX=args.spare_prefix, LAYOUT_USED_SPARES="")
+            if args.used_spares:
+                env["LAYOUT_USED_SPARES"] = need_file(in_root(args.used_spares), "list of used spares")
             output = run(["openroad", "-python", "-no_splash", "-exit", os.path.join(HERE, "layout_database.py")],
                          os.path.join(work, f"{level}.log"), env=env, timeout=3600)
             for line in output.splitlines():
