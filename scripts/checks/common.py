@@ -9,7 +9,8 @@ import tempfile
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
 LEVELS = ("tkp_slice", "tkp_top")
-THREADS = 4
+# CHECK_THREADS lowers it beside other long runs
+THREADS = int(os.environ.get("CHECK_THREADS") or 4)
 
 
 class CannotRun(Exception):

@@ -34,6 +34,55 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   foreach k {0 1 2 3} {
     read_parasitics $::env(FLAT_SLICE_SPEF) u_slice$k
   }
+
+  # Nets without parasitics are timed with no wire at all, as where the netlist is not the one
+  # that was extracted. Open outputs and nets without loads have nothing to annotate.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set missing 0
+  set partial 0
+  set reported 0
+  set listed 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partly]} {
+      set partial [expr {$partly ne ""}]
+      incr reported $count
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> path]} {
+      continue
+    }
+    incr listed
+    set pin [sta::find_pin $path]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "report_parasitic_annotation names a pin that is not found: $path"
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set loads 0
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$loads == 0} {
+      continue
+    }
+    incr missing
+    if {$missing <= 10} {
+      puts "no parasitics on [expr {$partial ? "some loads of " : ""}]net [get_full_name $net], driven by $path"
+    }
+  }
+  if {$listed != $reported || ![string match "*partially unannotated*" $annotation]} {
+    error "report_parasitic_annotation gave $reported drivers and listed $listed; its form has changed"
+  }
+  set verdict [expr {$missing == 0 ? "PASS" : "FAIL"}]
+  puts [format "CHECK flat_%s_%s_unannotated_nets %d 0 %s" $mode $corner $missing $verdict]
 } else {
   puts "no parasitics: estimate"
 }

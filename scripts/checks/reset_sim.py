@@ -19,10 +19,12 @@ RESULTS = {
                 "ro_valid_unknown_cycles", "ro_last_unknown_cycles", "scan_out_link_unknown_cycles",
                 "ro_data_unknown_while_valid"],
 }
+# Register 1 of the top across a reset in mid-traffic, with --layer-mask
+LAYER_MASK_RESULTS = ["register1_written", "register1_after_reset"]
 
 
 def rtl_files(level, root):
-    with open(need_file(os.path.join(ROOT, "designs", f"{level}.json"), "design description")) as handle:
+    with open(need_file(os.path.join(root, "designs", f"{level}.json"), "design description")) as handle:
         design = json.load(handle)
     return [need_file(os.path.join(root, path), "RTL file") for path in design["files"]]
 
@@ -43,7 +45,7 @@ def elaborated_rtl(level, files, work):
     return path
 
 
-def simulate(level, source, design_files, work):
+def simulate(level, source, design_files, work, plusargs=()):
     """Build and run the bench on one source; returns the run's output."""
     bench = f"reset_{level}_tb"
     with_cells = sim_models.icarus_cells(work)
@@ -52,8 +54,8 @@ def simulate(level, source, design_files, work):
     image = os.path.join(work, f"{bench}_{source}.vvp")
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", bench, "-o", image] + files,
         os.path.join(work, f"{level}_{source}_build.log"), timeout=1800)
-    return run(["vvp", "-n", image, f"+label={level}_{source}"], os.path.join(work, f"{level}_{source}_run.log"),
-               timeout=3600)
+    return run(["vvp", "-n", image, f"+label={level}_{source}"] + list(plusargs),
+               os.path.join(work, f"{level}_{source}_run.log"), timeout=3600)
 
 
 def rtl_sources(level, root, work):
@@ -87,14 +89,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=LEVELS, action="append", help="default: both")
     parser.add_argument("--only", choices=("rtl", "netlist"), help="default: both")
-    parser.add_argument("--root", default=ROOT, help="a copy of the repository whose RTL to read (default: this one)")
+    parser.add_argument("--root", default=ROOT,
+                        help="a copy of the repository whose RTL and designs/LEVEL.json to read (default: this one)")
     parser.add_argument("--netlist", help="synthesized netlist (default build/LEVEL/1_synth.v)")
     parser.add_argument("--slice-netlist", help="tkp_slice netlist read with the top's (default build/tkp_slice/1_synth.v)")
+    parser.add_argument("--layer-mask", action="store_true",
+                        help="at the top, write 0xF3 to register 1 and read it back, reset both domains in "
+                             "mid-traffic and read it again at once: 0x03 is due (release 1.1)")
     parser.add_argument("--work", help="scratch folder, kept (default: a temporary one, removed after a pass)")
     args = parser.parse_args()
     levels = args.level or list(LEVELS)
     if args.netlist and len(levels) != 1:
         parser.error("--netlist needs one --level")
+    if args.layer_mask and "tkp_top" not in levels:
+        parser.error("--layer-mask needs the level tkp_top")
     sources = [args.only] if args.only else ["rtl", "netlist"]
 
     checks = Checks()
@@ -108,12 +116,13 @@ def main():
                 else:
                     files = netlist_sources(level, args)
                 print(f"{label}: {', '.join(files)}; work folder {work}", flush=True)
-                output = simulate(level, source, files, work)
+                layer_mask = args.layer_mask and level == "tkp_top"
+                output = simulate(level, source, files, work, ["+layer_mask"] if layer_mask else [])
                 for line in output.splitlines():
-                    if "checked after the release" in line:
+                    if "checked after the release" in line or line.startswith("register 1"):
                         print(f"{label}: {line.strip()}")
                 names = checks.take(output)
-                for result in RESULTS[level]:
+                for result in RESULTS[level] + (LAYER_MASK_RESULTS if layer_mask else []):
                     if f"reset_{label}_{result}" not in names:
                         checks.cannot_run(f"reset_{label}_{result}", "the bench printed no result")
             except CannotRun as problem:
