@@ -382,23 +382,59 @@ looked up and set its ``in_window`` bits through the pair check, and would then 
 masked layer's ``trk_last`` still completes the layer, and the matcher waits for that slice as in
 release 1.0.1. The slices do not see the mask at all.
 
-The change takes about 4 flops and 10 to 20 gates from the spares: the flops, their load and
-read multiplexers, and the four gates. The gates lie on the matcher's lookup path, from the
-collector's word register through the arrival slots to the lookup registers and to the enables
-of the store's clock gates. These paths must be timed at the slow and fast corners on the
-changed top. Every free site of the final database holds a filler, and a diode would move or
-replace cells of the base layers, so an antenna on a changed net is mended by routing alone
-(a jump to a higher metal near the gate). The ECO stage writes its own scan chain report and the
-list of spares that it used. The project's checks are given the changed top's own database,
-netlist, chain report and RTL, and the spare share and distance are counted without the used
-spares.
+The change is drawn on the released top's final database by ``eco/layer_mask.py``, which finds
+its points by query and takes the nearest free spare of each kind. It uses 23 of the top's 987
+spares and adds, moves or removes no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Connection
+   * - Mask flops
+     - 4 sg13g2_sdfrbpq_1
+     - on ungated leaves of the core clock; reset from the nearest branch of the core reset tree
+       with room under the fanout limit of 8, scan enable likewise
+   * - Load of each flop
+     - 4 sg13g2_mux2_1
+     - holds the flop unless register 1 is written, selected by the write select of
+       ``min_layers`` through one sg13g2_buf_4
+   * - Read-back of bits [7:4]
+     - 4 sg13g2_a21oi_1
+     - each takes the place of the inverter after ``register_read_data[4+k]`` and adds the term
+       (address 1 and mask bit k)
+   * - Null-word term
+     - 5 sg13g2_inv_2 and 5 sg13g2_nor2_2
+     - each gate that takes the layer's zero test computes not (zero or other); its output is
+       inverted and NORed with mask bit k
+
+The RTL clocks the mask from the settings clock gate beside ``min_layers``. No spare flop hangs
+on that gate's leaves near the decoder, so the ECO puts the flops on ungated core leaves and lets
+the multiplexer hold them, which the equivalence check proves to be the same next state. Synthesis
+split layer 2's zero test over two gates (a 24-bit and an 8-bit part feeding an a21oi and an
+a221oi), so that layer has two gated outputs and the others one. The mask flops follow
+``min_layers[0]`` in scan chain 18, which grows from 1,344 to 1,348 flops. The stage writes the
+chain report of the changed top (``reports/4_2_chains.txt``), the list of used spares
+(``used_spares.txt``) and a report of each spare's role, its distance and the estimated slack at
+its output (``reports/eco_layer_mask.txt``).
+
+Every free site of the final database holds a filler, and a diode would move or replace cells of
+the base layers, so an antenna on a changed net may only be mended by routing. The routing stage
+(``eco/layer_mask_route.tcl``) repairs antennas with ``repair_antennas -jumper_only`` and fails on
+any marker that detailed routing leaves. The project's checks are given the changed top's own
+database, netlist, chain report and RTL (the ``*-mask`` targets), and the spare share and distance
+are counted without the used spares.
 
 The release 1.0.1 sources stay exactly as they are, so that ``make`` still rebuilds its
 database. The changes of release 1.1 to the RTL, the model and the testbenches are patches in
-``eco/``, applied to a copy of the sources by
-``make -f Makefile -f eco/eco.mk eco-source``, which builds the copy in
-``$(BUILD)/tkp_top_mask/src``. The copy is made again whenever a patch or a copied file
-changes content.
+``eco/``, applied to a copy of the sources by ``make eco-source``, which builds the copy in
+``$(BUILD)/tkp_top_mask/src``. The copy is made again whenever a patch or a copied file changes
+content. ``make final-tkp_top_mask`` synthesizes the patched RTL (for the equivalence check only),
+draws the change on ``$(BUILD)/tkp_top/6_final.odb``, routes it, fills metal again and writes the
+final files, GDS and timing reports as for the base top. The changed top is signed off by
+``signoff/tkp_top_mask.toml``, whose frozen table keeps the base layers, placement, pins, ports
+and outline of the released top.
 
 Verification
 ------------
