@@ -28,3 +28,18 @@ tkp_top,setup_slack_ns,0.086557
 tkp_top,synth_cells,32620
 tkp_top,timed_endpoints,29380
 tkp_top,wire_length_um,3.00717e+06
+tkp_top_mask,bench_samples_per_cycle,8
+tkp_top_mask,bench_trigger_latency_cycles,46
+tkp_top_mask,cell_area_um2,634514
+tkp_top_mask,core_area_um2,1.12327e+07
+tkp_top_mask,die_area_um2,1.13561e+07
+tkp_top_mask,excepted_endpoints,20762
+tkp_top_mask,exceptions,23
+tkp_top_mask,hold_slack_ns,0.072506
+tkp_top_mask,max_delays_ns,56.333
+tkp_top_mask,period_ns,8.333
+tkp_top_mask,power_mw,251.015
+tkp_top_mask,setup_slack_ns,0.086557
+tkp_top_mask,synth_cells,32654
+tkp_top_mask,timed_endpoints,29408
+tkp_top_mask,wire_length_um,3.01329e+06
