@@ -6,8 +6,7 @@ requirements and the plan. Each row below is a fault they showed with a worked c
 done about it, and the test or run that covers it. A second reading of the plan against the
 requirements added rows DR13 to DR16. Reading release 1.0 as an integrator reads a hand-off
 added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for release
-1.1's layer mask (Spurwing-TKP specification, Release 1.1: layer mask), and for them the last
-column names the test or run that will cover each.
+1.1's layer mask (Spurwing-TKP specification, Release 1.1: layer mask).
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +188,8 @@ column names the test or run that will cover each.
        slots and the store enable. The paths through that gate are timed at the slow and fast
        corners.
      - patched top bench with each layer masked alone while all four layers send tracklets with
-       equal P in one cycle, at min_layers 3 and 4, bit-exact against the patched model
+       equal P in one cycle, at min_layers 3 and 4, bit-exact against the patched model; the gates'
+       slack at both corners in R25 (worst +0.542 ns setup, +0.183 ns hold)
    * - E2
      - Every free site of the final database holds a filler, so a diode on a changed net would
        move or replace cells of the base layers.
@@ -197,6 +197,7 @@ column names the test or run that will cover each.
      - Antennas on the changed nets are mended by routing only, with a jump to a higher metal near
        the gate, and never by a diode.
      - sign-off antenna and frozen checks of the changed top; the strict antenna deck on its GDS
+       (R25: no antenna after the first route, so no jumper was needed)
    * - E3
      - The project's checks read the base top's files (``scan_shift.py`` the placement's chain
        report, ``flat_timing.py`` the base final database, ``reset_sim.py`` the base synthesis
@@ -204,12 +205,13 @@ column names the test or run that will cover each.
      - medium
      - Each check takes the level's database, netlist, chain report and RTL as arguments, and the
        ECO stage writes its own chain report.
-     - the checks on the changed top's files, each seen to fail once when given the base top's
-       chain report or netlist
+     - the checks on the changed top's files (R25), each seen to fail once when given the base
+       top's chain report or netlist
    * - E4
      - The layout check counts every instance named ``spare*``, and spares that the ECO has used
        still count toward the 1.5% share and the 200 um distance.
      - low
      - The ECO stage writes the list of spares that it used, and the layout check counts them
        out.
-     - layout check on the changed top, with the used spares listed in its output
+     - layout check on the changed top, with the used spares listed in its output (R25: 23 used,
+       964 left, farthest cell 112.7 um)

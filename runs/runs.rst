@@ -489,3 +489,13 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 634,514
+   * - `R25 <r25_layer_mask.rst>`_
+     - tkp_top (release 1.1, layer mask)
+     - 13e2bcf with eco/layer_mask.rtl.patch
+     - ECO on R24's released database (23 spares, no diode), final files, SIGNOFF PASS of the changed top, recorded; every project check on its files passes
+     - +0.087
+     - 0
+     - +0.073 (fast); flat +0.012 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 634,514

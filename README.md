@@ -50,9 +50,23 @@ Known weak points of release 1.0.1, each with its figure from R22:
 - Power and drop rest on the typical corner and on the SRAMs' abstract power data, and are
   estimates (doc/handoff.rst).
 
-Release 1.1 (a layer mask as a metal-only ECO of the top on its spares) is under way on the
-branch `layer-mask`: the RTL, model and bench changes are patches in `eco/` with their own cases,
-and pass the patched bench; the ECO stage on the released database is not written yet.
+Release 1.1, a layer mask that takes any of the four layers out of matching, is made as a
+metal-only ECO of the released top on its spare cells (specification, Release 1.1: layer mask).
+It is built and signed off but not released. The RTL, model and bench changes are patches in
+`eco/`, applied to a copy of the sources, and the change is drawn on the released top's final
+database by `eco/layer_mask.py` with 23 spares, routed without diodes and filled again. Run
+[R25](runs/r25_layer_mask.rst) (commit eed388b, on R24's released database) built the changed top
+and gave SIGNOFF PASS for it (`signoff/tkp_top_mask.toml`, recorded): equivalence with the
+patched RTL's synthesis, the frozen check (base layers, placement, pins, ports and outline
+unchanged, no cell added, moved or removed, 84 nets rerouted), setup +0.087 ns and hold
++0.073 ns as in 1.0.1, and mutants 26 of 30 and 19 of 20 with 1.0.1's five survivors. Every
+project check passed on the changed top's own files. Open for release 1.1:
+
+- `make signoff` of all three levels from an empty folder has not run as one piece (R25 built
+  the changed top on R24's build), so no commit is named as release 1.1.
+- `make handoff` builds no views or checklist of the changed top yet.
+- Scan chain 18 grows to 1,348 flops, so the test patterns of release 1.0.1 do not fit the
+  changed top.
 
 RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
 that of commit 6c91c91, both unchanged at the head. Figures below come from run R22 (commit
@@ -91,6 +105,7 @@ that of commit 6c91c91, both unchanged at the head. Figures below come from run 
 | Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R22, check-scan | met |
 | Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R22, check-reset | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.087 ns (func, slow), hold +0.012 ns (fast), +0.046 ns (typical), +0.100 ns (slow) in both modes | R22, check-flat | met |
+| Release 1.1, changed top (layer mask on spares) | SIGNOFF PASS, base layers unchanged | SIGNOFF PASS with its frozen table (0 cells added, moved or removed; 84 nets rerouted); checks on its own files pass | [R25](runs/r25_layer_mask.rst) | met, not yet in a release run |
 | Sign-off, both levels, from an empty folder | SIGNOFF PASS | SIGNOFF PASS at both levels in the release mode in one run of 644b890, every project check passing | [R24](runs/r24_release.rst) | met |
 
 ## Layout of the repository
@@ -118,7 +133,8 @@ which judges every result. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2
 make ci
 ```
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on
+the changed top of release 1.1 (its patched copy of the sources is made first), the flow of
 `tkp_slice` through global placement, `signoff run --early` at both levels and the floorplan
 check. `make cases` regenerates `tests/cases/` from the model, `make place-tkp_slice` and
 `make place-tkp_top` run the flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice views-final-tkp_slice` first).
@@ -136,6 +152,13 @@ top, and the top's sign-off 49 with the checks beside it. `make signoff RELEASE=
 sign-off command with `--release` instead, which compares the figures with the committed
 `runs/signoff.csv` and cannot write it, so it follows a recorded run of the same design (the
 count of excepted endpoints must match the record exactly, run R20).
+
+`make signoff` also builds release 1.1's changed top (`make final-tkp_top_mask`: the patched
+sources and their synthesis, the ECO stage on `build/tkp_top/6_final.odb`, routing, fill and the
+final files under `build/tkp_top_mask`) beside the top's sign-off, then signs it off and runs the
+project's checks on its files (`layout-checks-mask`, `check-flat-mask`). That part took 8 minutes
+to build and 50 minutes to sign off in R25, beside another run, so the whole should stay under
+four hours. It has not run as one piece yet.
 
 `make handoff` builds the hand-off views and reports of both levels from the final databases and
 the sign-off reports into `build/handoff/LEVEL/` ([doc/handoff.rst](doc/handoff.rst)).
