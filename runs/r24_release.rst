@@ -49,5 +49,7 @@ R22's record: top setup +0.087 ns (1.0: +0.080), top hold +0.073 ns (1.0: +0.059
 hold +0.009 ns (1.0: +0.013) and flat fast hold +0.012 ns (1.0: +0.016), where the last two are
 about 4 ps worse at event buffer 1's A_DIN[4], for the reason that R22 gives.
 
-``make handoff RUN=R24`` in the same clone then built the views and checklists of both levels.
-Their text is kept beside this record (r24_tkp_slice_checklist.md, r24_tkp_top_checklist.md).
+``make handoff RUN=R24`` in the same clone then built 44 files for each level, the strict antenna
+decks included (no marker at either level). The checklists give 30 of 30 targets met for the
+slice and 35 of 35 for the top, and their text is kept beside this record
+(r24_tkp_slice_checklist.md, r24_tkp_top_checklist.md).
