@@ -157,8 +157,8 @@ count of excepted endpoints must match the record exactly, run R20).
 sources and their synthesis, the ECO stage on `build/tkp_top/6_final.odb`, routing, fill and the
 final files under `build/tkp_top_mask`) beside the top's sign-off, then signs it off and runs the
 project's checks on its files (`layout-checks-mask`, `check-flat-mask`). That part took 8 minutes
-to build and 50 minutes to sign off in R25, beside another run, so the whole should stay under
-four hours. It has not run as one piece yet.
+to build and 50 minutes to sign off in R25, beside another run, so we expect the whole run to take about
+four hours (an estimate: it has not run as one piece yet).
 
 `make handoff` builds the hand-off views and reports of both levels from the final databases and
 the sign-off reports into `build/handoff/LEVEL/` ([doc/handoff.rst](doc/handoff.rst)).
