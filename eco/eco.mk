@@ -49,7 +49,8 @@ $(ECO_LEVEL_DIR)/1_synth.v: $(ECO_LEVEL_DIR)/src.stamp flow/scripts/synth.tcl
 	$(call stage,1_synth,$(YOSYS) -c flow/scripts/synth.tcl)
 
 # The change on the released top's final database
-$(ECO_LEVEL_DIR)/6_1_eco.odb: $(BUILD)/tkp_top/6_final.odb $(BUILD)/tkp_top/reports/4_2_chains.txt eco/layer_mask.py
+# The chain report is written beside the chain stage's database, which stands for it here
+$(ECO_LEVEL_DIR)/6_1_eco.odb: $(BUILD)/tkp_top/6_final.odb $(BUILD)/tkp_top/4_2_chains.odb eco/layer_mask.py
 	$(call stage,eco_1_layer_mask,env ECO_START=$(BUILD)/tkp_top/6_final.odb \
 	  ECO_CHAINS=$(BUILD)/tkp_top/reports/4_2_chains.txt $(OPENROAD_PYTHON) eco/layer_mask.py)
 
