@@ -54,6 +54,20 @@ Detailed routing ended with no marker and ``check_antennas`` found no violation,
 needed. The sign-off command counts 84 nets rerouted, since the router also moved some
 neighbours' wires. Fill was put back (522,355 shapes against 522,553 in the released database).
 
+A trial of the same change on R23's database (the same spares, routed at 3 threads) was signed
+off first with the 23 used spares listed under the frozen table's ``except``. The frozen check
+failed that list, because base layers and placement see no change in a spare that only takes new
+connections:
+
+.. code-block:: none
+
+   FAIL  frozen       5 of 6 items passed, 268 s
+         fail listed: 23 frozen.except names that match no change: spare_84_7, spare_74_10, ...
+
+The table now lists no exception, with the reason in ``signoff/tkp_top_mask.toml``. That trial's
+lvs and levels also failed, since its build held no slice sign-off report. R25 takes the slice's
+report from R24.
+
 Timing
 ------
 
