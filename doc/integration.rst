@@ -359,6 +359,6 @@ The new gates sit on the matcher's lookup path. Their worst setup slack is +0.54
 corner, at layer 3's gate, where the same net had +0.789 ns in release 1.0.1. The mask flops are
 quasi-static and have at least +1.2 ns. The changed top's views, built by ``make
 build/tkp_top_mask/views/final.stamp`` on R25's build, keep the base top's abstract byte for byte,
-and its Liberty views differ from the base top's by less than 0.1 ps and 0.1 fF (for example an
+and its slow Liberty view differs from the base top's by at most 0.91 ps and 0.1 fF (for example an
 input capacitance of 0.1412 pF against 0.1411 pF). ``make handoff`` still builds the hand-off
 folders and checklists of the two base levels only.
