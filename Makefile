@@ -30,33 +30,28 @@ bench:
 ci: model-test
 	signoff run signoff/tkp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/tkp_slice.ci
 	signoff run signoff/tkp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/tkp_top.ci
-	$(MAKE) eco-source $(ECO_LEVEL_DIR)/design.json
-	signoff run signoff/tkp_top_mask.toml --only lock,design,bench,coverage,mutants --out build/signoff/tkp_top_mask.ci
 	$(MAKE) place-tkp_slice synth-tkp_top
 	signoff run signoff/tkp_slice.toml --early $(BUILD)/tkp_slice/4_place.odb
 	signoff run signoff/tkp_top.toml --early $(BUILD)/tkp_top/1_synth.v
 	$(MAKE) $(BUILD)/tkp_slice/reports/floorplan_check.txt
 -include scripts/checks/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
-# Both levels and the changed top of release 1.1 from a clean checkout to filled GDS, then the
-# sign-off command and the project's own checks. Every check runs even when an earlier one fails,
-# so that each miss is measured; the target fails if any of them did. The top is synthesized while
-# the slice is built, and the slice's sign-off runs while the top is built on its views. The top's
-# starts once both have ended, since its lvs takes the slices from the slice's report. The project's
-# checks on the top's files run beside it, check-flat with its own extraction, since the run's
-# parasitics are written while it reads, and so does the layer mask's ECO on the top's final
-# database. The changed top is signed off and checked last. Each full run writes its figures to
-# runs/signoff.csv (--record), so that the figures of record are those of the last full build.
-# RELEASE=1 runs the sign-off command with the release bars at every level instead. A release run
-# compares its figures with the committed record, within 2%, and cannot write one.
+# Both levels from a clean checkout to filled GDS, then the sign-off command and the project's own
+# checks. Every check runs even when an earlier one fails, so that each miss is measured; the target
+# fails if any of them did. The top is synthesized while the slice is built, and the slice's sign-off
+# runs while the top is built on its views. The top's starts once both have ended, since its lvs
+# takes the slices from the slice's report. The project's checks on the top's files run beside it,
+# check-flat with its own extraction, since the run's parasitics are written while it reads. Each
+# full run writes its figures to runs/signoff.csv (--record), so that the figures of record are those
+# of the last full build. RELEASE=1 runs the sign-off command with the release bars at every level
+# instead. A release run compares its figures with the committed record, within 2%, and cannot write
+# one.
 SIGNOFF_ARGS := $(if $(RELEASE),--release,--record)
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tkp_slice final-tkp_top || status=1; \
-	$(MAKE) -k -j 4 signoff-tkp_top layout-checks logged-check-flat FLAT_ARGS=--own-parasitics final-tkp_top_mask || status=1; \
-	$(MAKE) -k -j 3 signoff-tkp_top_mask layout-checks-mask logged-check-flat-mask FLAT_ARGS=--own-parasitics || status=1; \
+	$(MAKE) -k -j 3 signoff-tkp_top layout-checks logged-check-flat FLAT_ARGS=--own-parasitics || status=1; \
 	exit $$status
 
 .PHONY: signoff-tkp_slice signoff-tkp_top layout-checks
@@ -67,10 +62,6 @@ signoff-tkp_slice: final-tkp_slice views-final-tkp_slice $(BUILD)/tkp_slice/6_fi
 
 signoff-tkp_top:
 	signoff run signoff/tkp_top.toml -j 12 $(SIGNOFF_ARGS)
-
-.PHONY: signoff-tkp_top_mask
-signoff-tkp_top_mask: final-tkp_top_mask
-	signoff run signoff/tkp_top_mask.toml -j 12 $(SIGNOFF_ARGS)
 
 layout-checks:
 	status=0; \

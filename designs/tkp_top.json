@@ -74,7 +74,9 @@
       "+test=fits",
       "+test=fits +test_mode=1",
       "+test=handover",
-      "+test=tables +table_drops"
+      "+test=tables +table_drops",
+      "+test=mask",
+      "+test=mask_traffic"
     ]
   },
   "spec": "doc/specification.rst",

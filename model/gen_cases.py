@@ -988,6 +988,10 @@ def write_top_case(out, name, stim, fit_entries, exact, reset_checks=None):
     for index, scenario in enumerate(getattr(stim, "scenarios", [])):
         if scenario.check is not None and not scenario.check(model.trg_words[index]):
             raise SystemExit(f"top/{name}: scenario {index} gives trigger word {model.trg_words[index]:04x}")
+    for word, (min_layers, mask) in zip(model.trg_words, model.log["matcher_registers"]):
+        needed = 4 if min_layers == 4 else 3
+        if (word >> 11) & mask or (4 - bin(mask).count("1") < needed and word >> 8):
+            raise SystemExit(f"top/{name}: trigger word {word:04x} at layer_mask {mask:x}, min_layers {min_layers}")
     folder = os.path.join(out, "top", name)
     write_mem(os.path.join(folder, "stim.mem"), [c.pack() for c in cycles], 34)
     write_mem(os.path.join(folder, "link.mem"), [c.pack() for c in links], 1)
@@ -1109,8 +1113,10 @@ class MatchTrack(Track):
 
 
 class MatchScenario:
-    def __init__(self, tracks, slice_writes=(), top_writes=(), threshold_from_best=None, check=None):
+    def __init__(self, tracks, slice_writes=(), top_writes=(), threshold_from_best=None, check=None,
+                 layer_gaps=None):
         self.tracks = tracks
+        self.layer_gaps = layer_gaps
         self.slice_writes = list(slice_writes)
         self.top_writes = list(top_writes)
         self.threshold_from_best = threshold_from_best
@@ -1195,15 +1201,18 @@ def match_scenarios():
     ]
 
 
-def top_match(fit_entries, seed, gap=400):
-    scenarios = match_scenarios()
+def top_match(fit_entries, seed, gap=400, name="match", scenarios=None, accepted=(0, 4, 9), opening=(),
+              closing=(), first_event=600):
+    scenarios = scenarios or match_scenarios()
 
     def build(tables):
         rng = random.Random(seed)
         stim = TopStimulus()
         stim.reset_low.update(range(0, 6))
         stim.link_reset_low.update(range(0, 5))
-        stim.cursor = 600
+        if stim.sequence(20, opening) > first_event - 400:
+            raise SystemExit(f"top/{name}: the opening packets do not fit before the first event")
+        stim.cursor = first_event
         for index, scenario in enumerate(scenarios):
             before = stim.cursor - gap + 110
             cycle = top_setup(stim, before, scenario.slice_writes, scenario.top_writes)
@@ -1214,13 +1223,14 @@ def top_match(fit_entries, seed, gap=400):
                     cycle = top_setup(stim, cycle, (), [(tkp.TOP_LL_THRESHOLD_HIGH, threshold >> 8),
                                                         (tkp.TOP_LL_THRESHOLD_LOW, threshold & 0xFF)])
                 if cycle > stim.cursor + 120:
-                    raise SystemExit(f"top/match: table writes of scenario {index} do not fit before it")
+                    raise SystemExit(f"top/{name}: table writes of scenario {index} do not fit before it")
             stim.event([event_raw(layer_tracks, rng) for layer_tracks in
-                        [[t for t in scenario.tracks if k in t.layers] for k in range(4)]], gap_after=gap)
-        for number in (0, 4, 9):
+                        [[t for t in scenario.tracks if k in t.layers] for k in range(4)]], gap_after=gap,
+                       layer_gaps=scenario.layer_gaps)
+        for number in accepted:
             stim.decision(stim.closes[number] + 60, number, True)
         for number in range(stim.number):
-            if number not in (0, 4, 9):
+            if number not in accepted:
                 stim.decision(stim.closes[number] + 80, number, False)
         return stim
 
@@ -1230,6 +1240,7 @@ def top_match(fit_entries, seed, gap=400):
     model = tkp.run_top(cycles, links, fit_entries)
     events = model.log["event_tracklets"]
     t_ref = 10
+    registers = tkp.Top()
     current_geometry = {}
     current_likelihood = {}
     tables = []
@@ -1237,6 +1248,8 @@ def top_match(fit_entries, seed, gap=400):
         for address, data in scenario.slice_writes:
             if address == tkp.SLICE_T_REF:
                 t_ref = data
+        for address, data in scenario.top_writes:
+            registers.write_top_register(address, data)
         _cycle, _number, words, _details = events[index]
         geometry = {}
         likelihood = {}
@@ -1249,7 +1262,8 @@ def top_match(fit_entries, seed, gap=400):
                 l_address = (layer << 6) | (fields["charge"] >> 2)
                 geometry[g_address] = default_geometry(g_address)
                 likelihood[l_address] = default_likelihood(l_address)
-                track = min(scenario.tracks, key=lambda t: abs(t.position + t.slope * t_ref - fields["position"]))
+                track = min((t for t in scenario.tracks if layer in t.layers),
+                            key=lambda t: abs(t.position + t.slope * t_ref - fields["position"]))
                 if layer not in track.shifts and not track.likelihood:
                     continue
                 expected = track.position + track.slope * t_ref if track.anchor is None else track.anchor
@@ -1261,7 +1275,7 @@ def top_match(fit_entries, seed, gap=400):
                     targets[(layer, g_address)] = target
                 if layer in track.likelihood:
                     if designed.get(l_address, track.likelihood[layer]) != track.likelihood[layer]:
-                        raise SystemExit(f"top/match: scenario {index} wants two values at likelihood {l_address}")
+                        raise SystemExit(f"top/{name}: scenario {index} wants two values at likelihood {l_address}")
                     designed[l_address] = track.likelihood[layer]
                     likelihood[l_address] = track.likelihood[layer]
         changed_geometry = {a: v for a, v in geometry.items() if current_geometry.get(a) != v}
@@ -1271,7 +1285,9 @@ def top_match(fit_entries, seed, gap=400):
         threshold = None
         if scenario.threshold_from_best is not None:
             details = {}
-            tkp.trigger_word(words, 0, current_geometry, current_likelihood, 32, 3, 0, details=details)
+            unmasked = [[] if (registers.layer_mask >> k) & 1 else w for k, w in enumerate(words)]
+            tkp.trigger_word(unmasked, 0, current_geometry, current_likelihood, registers.window,
+                             registers.min_layers, 0, details=details)
             threshold = details["best_sum"] + scenario.threshold_from_best
         tables.append((changed_geometry, changed_likelihood, threshold))
 
@@ -1282,10 +1298,102 @@ def top_match(fit_entries, seed, gap=400):
     stim.sequence(stim.cursor, [("read", tkp.TARGET_TOP, tkp.TOP_EVENT_COUNT),
                                 ("read", tkp.TARGET_GEOMETRY, last_geometry),
                                 ("read", tkp.TARGET_LIKELIHOOD, last_likelihood),
-                                ("read", tkp.TARGET_TOP, tkp.TOP_CMD_ERROR_COUNT)])
+                                ("read", tkp.TARGET_TOP, tkp.TOP_CMD_ERROR_COUNT), *closing])
     stim.idle(100)
     stim.scenarios = scenarios
     return stim
+
+
+def layer_register(mask, min_layers):
+    return (tkp.TOP_MIN_LAYERS, (mask << 4) | min_layers)
+
+
+def grouped(layers, count):
+    return lambda w: (w >> 11) & 15 == layers and (w >> 8) & 7 == count and w >> 15 == 1
+
+
+def ungrouped(w):
+    return w >> 8 == 0
+
+
+def one_point(likelihood=None):
+    """One track that every layer projects to the same point, so four equal P reach the matcher in one cycle."""
+    return [MatchTrack(128 * 12, 0, 400, shifts={k: 0 for k in range(4)}, likelihood=likelihood)]
+
+
+def three_layers():
+    return MatchTrack(128 * 9 + 64, 2, 380, layers=[0, 1, 3], shifts={0: 0, 1: 0, 3: 0})
+
+
+def crowded_layers():
+    """Four tracklets in every layer: one track projected to a point in all layers, and twelve lone tracklets
+    whose projections lie 270 units apart, beyond the window of 32."""
+    tracks = [MatchTrack(128 * 2 + 64, 0, 350, shifts={k: 0 for k in range(4)})]
+    targets = iter(range(800, 4000, 270))
+    for k in range(4):
+        for pad in (8, 14, 20):
+            position = 128 * pad + 64
+            tracks.append(MatchTrack(position, 0, 350, layers=[k], shifts={k: next(targets) - position}))
+    return tracks
+
+
+# The electron threshold stays 0 unless a scenario sets it, so bit 15 shows whether any group is valid
+MASK_OPEN = [(tkp.TOP_WINDOW, 32), (tkp.TOP_LL_THRESHOLD_HIGH, 0), (tkp.TOP_LL_THRESHOLD_LOW, 0)]
+MASK_LIKELIHOOD = {0: 500, 1: 600, 2: 700, 3: 900}
+
+
+def mask_scenarios():
+    return [
+        # Every single layer masked, then layer 3 and the others with four layers needed
+        MatchScenario(one_point(), top_writes=MASK_OPEN + [layer_register(0, 3)], check=grouped(15, 4)),
+        *[MatchScenario(one_point(), top_writes=[layer_register(1 << k, 3)], check=grouped(15 ^ (1 << k), 3))
+          for k in range(4)],
+        *[MatchScenario(one_point(), top_writes=[layer_register(1 << k, 4)], check=ungrouped) for k in (3, 0, 1, 2)],
+        MatchScenario(one_point(), top_writes=[layer_register(0, 4)], check=grouped(15, 4)),
+        # The masked layer closes 150 cycles after the others, and the trigger word waits for it
+        *[MatchScenario(one_point(), top_writes=[layer_register(1 << k, 3)], check=grouped(15 ^ (1 << k), 3),
+                        layer_gaps={(k, tkp.SAMPLE_WORDS - 1): 150}) for k in (3, 0)],
+        # Two and three layers masked, and all four
+        *[MatchScenario(one_point(), top_writes=[layer_register(mask, 3)], check=ungrouped)
+          for mask in (0b0011, 0b0101, 0b0110, 0b1001, 0b1010, 0b1100, 0b0111, 0b1011, 0b1101, 0b1110, 0b1111)],
+        # A masked layer adds nothing to the sum: a threshold at the sum of the other three, then one above it
+        *[MatchScenario(one_point(MASK_LIKELIHOOD), top_writes=[layer_register(1 << k, 3)],
+                        threshold_from_best=above, check=lambda w, e=int(not above): w >> 15 == e)
+          for k in (3, 0) for above in (0, 1)],
+        # A mask on a layer without tracklets changes nothing, on one with them it breaks the group
+        MatchScenario([three_layers()], top_writes=MASK_OPEN + [layer_register(0b0100, 3)], check=grouped(0b1011, 3)),
+        MatchScenario([three_layers()], top_writes=[layer_register(0b0010, 3)], check=ungrouped),
+        # Sixteen tracklets that reach the matcher over several cycles, a masked layer among them
+        MatchScenario(crowded_layers(), top_writes=[layer_register(0, 3)], check=grouped(15, 4)),
+        MatchScenario(crowded_layers(), top_writes=[layer_register(0b0001, 3)], check=grouped(0b1110, 3)),
+        MatchScenario(crowded_layers(), top_writes=[layer_register(0b1000, 4)], check=ungrouped),
+        MatchScenario(crowded_layers(), top_writes=[layer_register(0b0110, 3)], check=ungrouped),
+        # Bit 3 is not part of min_layers, and values other than 3 and 4 act as 3 beside a mask
+        MatchScenario([three_layers()], top_writes=[(tkp.TOP_MIN_LAYERS, 0x0C)], check=ungrouped),
+        MatchScenario(one_point(), top_writes=[(tkp.TOP_MIN_LAYERS, 0x1F)], check=grouped(0b1110, 3)),
+        MatchScenario(one_point(), top_writes=[(tkp.TOP_MIN_LAYERS, 0x20)], check=grouped(0b1101, 3)),
+        MatchScenario(one_point(), top_writes=[(tkp.TOP_MIN_LAYERS, 0x4A)], check=grouped(0b1011, 3)),
+        MatchScenario(one_point(), top_writes=[layer_register(0, 3)], check=grouped(15, 4)),
+    ]
+
+
+# Register 1 written with every field pattern and read back, with the registers beside it
+MASK_READBACK = [0xFF, 0xA5, 0x5A, 0x08, 0x10, 0x20, 0x40, 0x80, 0x07, 0x00, 0xF0]
+
+
+def top_mask(fit_entries, seed):
+    read_layers = ("read", tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS)
+    opening = []
+    for value in MASK_READBACK:
+        opening += [("write", tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS, value), read_layers]
+    opening += [("write", tkp.TARGET_TOP, tkp.TOP_WINDOW, 0x2A),
+                ("write", tkp.TARGET_TOP, tkp.TOP_LL_THRESHOLD_HIGH, 0x0F),
+                ("write", tkp.TARGET_TOP, tkp.TOP_LL_THRESHOLD_LOW, 0x5A)]
+    opening += [("read", tkp.TARGET_TOP, address) for address in (0, 1, 2, 3)]
+    opening += [("write", tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS, 0x9C), read_layers,
+                ("read", tkp.TARGET_TOP, tkp.TOP_WINDOW)]
+    return top_match(fit_entries, seed, name="mask", scenarios=mask_scenarios(), accepted=(5, 13, 31),
+                     opening=opening, closing=[read_layers], first_event=1600)
 
 
 def short_fit_raw(candidates, peak=400):
@@ -1761,6 +1869,113 @@ def top_resets(fit_entries, seed):
     return stim
 
 
+# Events follow each other at the full rate through a core reset, a link reset and a second core reset,
+# while register 1 is written between events. Event n of every epoch has the same samples and opens the
+# same number of cycles into its epoch, so every opening of a number stores the same words.
+TRAFFIC_PERIOD = 246
+TRAFFIC_THRESHOLD = 0x0A00
+
+# Per epoch: events, register 1 values by the index of the event they precede, and accepted indices.
+# The last event of the first two epochs is cut by a core reset.
+TRAFFIC_EVENTS = [11, 13, 6]
+TRAFFIC_MASKS = [
+    {1: 0x13, 3: 0x83, 4: 0x33, 6: 0x04, 7: 0x44, 8: 0x03, 9: 0x64},
+    {2: 0x23, 4: 0x04, 5: 0x14, 9: 0x93, 10: 0x03, 11: 0x84},
+    {3: 0x54, 4: 0x00, 5: 0x13},
+]
+
+# A reply still waiting behind a record when the core reset comes is lost, so the writes late in the
+# first two epochs are not read back
+TRAFFIC_READS = [{1, 3, 4, 6, 7}, {2, 4, 5, 9}, {3, 4, 5}]
+TRAFFIC_ACCEPTED = [{3, 7}, {1, 5, 9}, {1, 4}]
+TRAFFIC_LINK_RESET = 6
+TRAFFIC_LINK_MASK = 0x43
+TRAFFIC_FIRST_WRITE = 0x23
+
+
+def traffic_tracks(rng):
+    tracks = [Track(128 * rng.randrange(2, 10) + 64, rng.randrange(-4, 5), rng.randrange(250, 450))]
+    if rng.random() < 0.6:
+        tracks.append(Track(128 * rng.randrange(13, 22) + 64, rng.randrange(-4, 5), rng.randrange(250, 450)))
+    for track in tracks:
+        if rng.random() < 0.3:
+            track.layers = sorted(rng.sample(range(4), 3))
+    return tracks
+
+
+def top_mask_traffic_stim(fit_entries, seed, first_event=1500):
+    rng = random.Random(seed)
+    stim = TopStimulus()
+    stim.reset_low.update(range(0, 6))
+    stim.link_reset_low.update(range(0, 5))
+    streams = [top_event_raws(traffic_tracks(rng), rng) for _ in range(max(TRAFFIC_EVENTS))]
+    threshold = [("write", tkp.TARGET_TOP, tkp.TOP_LL_THRESHOLD_HIGH, TRAFFIC_THRESHOLD >> 8),
+                 ("write", tkp.TARGET_TOP, tkp.TOP_LL_THRESHOLD_LOW, TRAFFIC_THRESHOLD & 0xFF)]
+    read_layers = ("read", tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS)
+
+    def epoch(start, index, cut):
+        stim.cursor = start
+        numbers = [stim.event(streams[stim.number], gap_after=TRAFFIC_PERIOD - tkp.SAMPLE_WORDS)
+                   for _ in range(TRAFFIC_EVENTS[index])]
+        masks = TRAFFIC_MASKS[index]
+        for position, number in enumerate(numbers[:-1] if cut else numbers):
+            close = stim.closes[number]
+            stim.decision(close + 60, number, position in TRAFFIC_ACCEPTED[index])
+            if position + 1 in masks:
+                cycle = stim.write(close + 100, tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS, masks[position + 1])
+                if position + 1 in TRAFFIC_READS[index]:
+                    stim.read(cycle + 12, tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS)
+        if not cut:
+            return numbers, None
+
+        # rst_n low for four cycles 100 cycles into the last event, whose later samples are not sent
+        reset = stim.opens[numbers[-1]] + 100
+        stim.reset_low.update(range(reset, reset + 4))
+        for layer in range(4):
+            for cycle in [c for c in stim.samples[layer] if c >= reset]:
+                del stim.samples[layer][cycle]
+        stim.number = 0
+        return numbers, reset + 4 + tkp.CORE_RELEASE_CYCLES
+
+    # Epoch 0, ended by a core reset inside an event and a record
+    stim.sequence(20, threshold)
+    _numbers, first = epoch(first_event, 0, cut=True)
+
+    # A register 1 write that starts in the first cycle out of reset is ignored, as every byte is
+    # until the decoder has seen cmd_valid low
+    for offset, byte in enumerate([tkp.TARGET_TOP, 0x00, tkp.TOP_MIN_LAYERS, 0xF4]):
+        stim.cmd[first + offset] = byte
+    stim.sequence(first + 10, [read_layers] + threshold)
+
+    # Epoch 1, with a link reset between two events during a record. Register 1 is written while the
+    # link is in reset and read in the first cycle after the link domain leaves it.
+    numbers, released = epoch(first, 1, cut=True)
+    close = stim.closes[numbers[TRAFFIC_LINK_RESET]]
+    link_start = link_cycle_at(close + 65)
+    stim.link_reset_low.update(range(link_start, link_start + 30))
+    stim.write(close + 70, tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS, TRAFFIC_LINK_MASK)
+    link_first = int((tkp.LINK_OFFSET_NS + (link_start + 31) * tkp.LINK_PERIOD_NS) / tkp.CORE_PERIOD_NS) + 1
+    stim.read(link_first, tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS)
+    first = released
+
+    # Epoch 2: cmd_valid is low in the first cycle out of reset, so a write from the second is taken
+    stim.write(first + 1, tkp.TARGET_TOP, tkp.TOP_MIN_LAYERS, TRAFFIC_FIRST_WRITE)
+    stim.sequence(first + 10, [read_layers] + threshold)
+    epoch(first, 2, cut=False)
+
+    for m in range(link_cycle_at(first_event), link_cycle_at(stim.cursor + 1500)):
+        if rng.random() < 0.05 and m not in stim.link_reset_low:
+            stim.ro_low.add(m)
+    stim.idle(1500)
+    stim.sequence(stim.cursor, [read_layers, ("read", tkp.TARGET_TOP, tkp.TOP_EVENT_COUNT)])
+    stim.idle(100)
+    return stim
+
+
+def top_mask_traffic(fit_entries, seed):
+    return with_tables(top_mask_traffic_stim, fit_entries, seed, table_start=60)
+
+
 TOP_CASES = {
     "workload": (top_workload, False),
     "match": (top_match, True),
@@ -1769,6 +1984,8 @@ TOP_CASES = {
     "fits": (top_fits, True),
     "handover": (top_handover, True),
     "tables": (top_tables, False),
+    "mask": (top_mask, True),
+    "mask_traffic": (top_mask_traffic, False),
 }
 
 

@@ -1125,6 +1125,7 @@ class Top:
     def reset_core(self):
         self.window = 32
         self.min_layers = 3
+        self.layer_mask = 0
         self.ll_threshold = 0xFFFF
         self.cmd_error_count = 0
         self.table_drop_count = 0
@@ -1202,7 +1203,7 @@ class Top:
         if address == TOP_WINDOW:
             return self.window
         if address == TOP_MIN_LAYERS:
-            return self.min_layers
+            return (self.layer_mask << 4) | self.min_layers
         if address == TOP_LL_THRESHOLD_HIGH:
             return self.ll_threshold >> 8
         if address == TOP_LL_THRESHOLD_LOW:
@@ -1225,6 +1226,7 @@ class Top:
             self.window = data
         elif address == TOP_MIN_LAYERS:
             self.min_layers = data & 7
+            self.layer_mask = (data >> 4) & 15
         elif address == TOP_LL_THRESHOLD_HIGH:
             self.ll_threshold = (data << 8) | (self.ll_threshold & 0xFF)
         elif address == TOP_LL_THRESHOLD_LOW:
@@ -1308,18 +1310,24 @@ class Top:
             while self.trk_seen[k] < len(piece.trk_words):
                 last, word = piece.trk_words[self.trk_seen[k]]
                 self.trk_seen[k] += 1
+                self.log["tracklet_arrival"].append(cycle)
+
+                # A masked layer's words are taken as null words as they arrive; its trk_last still counts
                 if word:
-                    self.layer_words[k].append(word)
+                    self.layer_words[k].append((word, (self.layer_mask >> k) & 1))
                 if last:
                     self.layer_done[k].append(self.layer_words[k])
                     self.layer_words[k] = []
         while all(self.layer_done[k] for k in range(4)):
-            words = [self.layer_done[k].pop(0) for k in range(4)]
+            arrived = [self.layer_done[k].pop(0) for k in range(4)]
+            words = [[word for word, _masked in layer] for layer in arrived]
+            matched = [[word for word, masked in layer if not masked] for layer in arrived]
             reads = []
             details = {}
-            word = trigger_word(words, self.event_count, self.geometry, self.likelihood, self.window,
+            word = trigger_word(matched, self.event_count, self.geometry, self.likelihood, self.window,
                                 self.min_layers, self.ll_threshold, reads, details)
             self.log["event_tracklets"].append((cycle, self.event_count, words, details))
+            self.log["matcher_registers"].append((self.min_layers, self.layer_mask))
             for name, address in reads:
                 table = self.geometry if name == "geometry" else self.likelihood
                 if address not in table:
@@ -1396,6 +1404,8 @@ class Top:
         if held:
             if not self.in_reset:
                 self.log["core_reset"].append(cycle)
+                if self.replies or self.merger_reply or self.pending_slice_reads:
+                    self.log["reset_replies"].append(cycle)
                 self.drop_record()
             self.in_reset = True
             self.abort_core = True
@@ -1472,11 +1482,22 @@ def top_hazards(model, exact_readout, margin=HAZARD_MARGIN, record_margin=150):
     for cycle, address in log["top_write"]:
         if address <= TOP_LL_THRESHOLD_LOW and _near([t for t, _r in triggers], cycle, 60):
             problems.append(f"top register {address} written at {cycle} near a trigger")
+        elif address == TOP_MIN_LAYERS and _near(log["tracklet_arrival"], cycle, 60):
+            problems.append(f"top register 1 written at {cycle} while tracklets arrive")
     for cycle, address in log["top_read"]:
         if address == TOP_EVENT_COUNT and _near([t for t, _r in triggers], cycle, 60):
             problems.append(f"event_count read at {cycle} near a trigger")
     for cycle in log["decoder_backlog"]:
         problems.append(f"command packet at {cycle} while the decoder is still busy")
+
+    # A reply that a reset of either domain meets may be lost or not, depending on the FIFO's latency
+    resets = log["core_reset"][1:] + [int((LINK_OFFSET_NS + edge * LINK_PERIOD_NS) / CORE_PERIOD_NS)
+                                      for edge in log["link_reset"][1:]]
+    for cycle in log["reply_start"]:
+        if any(0 <= reset - cycle < record_margin for reset in resets):
+            problems.append(f"reply at {cycle} just before a reset")
+    for cycle in log["reset_replies"]:
+        problems.append(f"core reset at {cycle} while a reply waits")
 
     if exact_readout:
         edges = [c for c, _n in log["record_start"]] + [c for c, _n in log["record_end"]]

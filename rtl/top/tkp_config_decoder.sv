@@ -31,6 +31,7 @@ module tkp_config_decoder (
   input  logic [7:0]      event_count,
   output logic [7:0]      window,
   output logic [2:0]      min_layers,
+  output logic [3:0]      layer_mask,
   output logic [15:0]     ll_threshold,
   output logic            reply_ready,
   output logic [3:0]      reply_target,
@@ -430,6 +431,7 @@ module tkp_config_decoder (
     .event_count  (event_count),
     .window       (window),
     .min_layers   (min_layers),
+    .layer_mask   (layer_mask),
     .ll_threshold (ll_threshold)
   );
 

@@ -13,6 +13,7 @@ module tkp_matcher (
   input  logic [3:0]       word_last,
   input  logic [7:0]       window,
   input  logic [2:0]       min_layers,
+  input  logic [3:0]       layer_mask,
   input  logic [15:0]      ll_threshold,
   input  logic             access_valid,
   input  logic             access_write,
@@ -41,6 +42,7 @@ module tkp_matcher (
   logic              group_checking;
   logic [3:0][2:0]   layer_count_kept;
   logic [3:0]        layer_done_kept;
+  logic [3:0]        word_nonnull;
   logic [3:0]        layer_accept;
   logic [3:0]        layer_store;
   logic [15:0]       arrival;
@@ -123,11 +125,13 @@ module tkp_matcher (
   assign layer_count_kept = group_start ? '0 : layer_count;
   assign layer_done_kept = group_start ? 4'd0 : layer_done;
 
+  // A masked layer's words act as null words, but its trk_last still completes the layer
   always_comb begin
     for (int layer = 0; layer < 4; layer++) begin
+      word_nonnull[layer] = (word_data[layer] != 32'd0) && !layer_mask[layer];
       layer_accept[layer] = word_valid[layer] && !layer_done_kept[layer];
       layer_store[layer] = layer_accept[layer]
-                        && (word_data[layer] != 32'd0)
+                        && word_nonnull[layer]
                         && (layer_count_kept[layer] < 3'd4);
     end
   end
@@ -139,7 +143,7 @@ module tkp_matcher (
     logic slot_free;
 
     for (int layer = 0; layer < 4; layer++) begin
-      word_stored = word_valid[layer] && (word_data[layer] != 32'd0);
+      word_stored = word_valid[layer] && word_nonnull[layer];
       for (int slot = 0; slot < 4; slot++) begin
         slot_free = !layer_done[layer] && (layer_count[layer] == 3'(slot));
         arrival[4 * layer + slot] = word_stored && (group_start ? (slot == 0) : slot_free);

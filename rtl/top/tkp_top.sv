@@ -68,6 +68,7 @@ module tkp_top (
 
   logic [7:0]       window;
   logic [2:0]       min_layers;
+  logic [3:0]       layer_mask;
   logic [15:0]      ll_threshold;
   logic [7:0]       event_count;
   logic             access_valid;
@@ -255,6 +256,7 @@ module tkp_top (
     .word_last            (word_last),
     .window               (window),
     .min_layers           (min_layers),
+    .layer_mask           (layer_mask),
     .ll_threshold         (ll_threshold),
     .access_valid         (access_valid),
     .access_write         (access_write),
@@ -298,6 +300,7 @@ module tkp_top (
     .event_count          (event_count),
     .window               (window),
     .min_layers           (min_layers),
+    .layer_mask           (layer_mask),
     .ll_threshold         (ll_threshold),
     .reply_ready          (reply_ready),
     .reply_target         (reply_target),

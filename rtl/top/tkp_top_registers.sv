@@ -14,6 +14,7 @@ module tkp_top_registers (
   input  logic [7:0]  event_count,
   output logic [7:0]  window,
   output logic [2:0]  min_layers,
+  output logic [3:0]  layer_mask,
   output logic [15:0] ll_threshold
 );
 
@@ -42,11 +43,15 @@ module tkp_top_registers (
     if (!rst_n) begin
       window <= 8'd32;
       min_layers <= 3'd3;
+      layer_mask <= 4'd0;
       ll_threshold <= 16'hffff;
     end else if (write) begin
       case (address)
         8'd0: window <= write_data;
-        8'd1: min_layers <= write_data[2:0];
+        8'd1: begin
+          min_layers <= write_data[2:0];
+          layer_mask <= write_data[7:4];
+        end
         8'd2: ll_threshold[15:8] <= write_data;
         8'd3: ll_threshold[7:0] <= write_data;
         default: begin
@@ -99,7 +104,7 @@ module tkp_top_registers (
   always_comb begin
     case (address)
       8'd0: read_data = window;
-      8'd1: read_data = {5'd0, min_layers};
+      8'd1: read_data = {layer_mask, 1'b0, min_layers};
       8'd2: read_data = ll_threshold[15:8];
       8'd3: read_data = ll_threshold[7:0];
       8'd16: read_data = cmd_error_count;

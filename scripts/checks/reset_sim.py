@@ -19,7 +19,7 @@ RESULTS = {
                 "ro_valid_unknown_cycles", "ro_last_unknown_cycles", "scan_out_link_unknown_cycles",
                 "ro_data_unknown_while_valid"],
 }
-# Register 1 of the top across a reset in mid-traffic, with --layer-mask
+# Register 1 of the top across a reset in mid-traffic
 LAYER_MASK_RESULTS = ["register1_written", "register1_after_reset"]
 
 
@@ -93,16 +93,11 @@ def main():
                         help="a copy of the repository whose RTL and designs/LEVEL.json to read (default: this one)")
     parser.add_argument("--netlist", help="synthesized netlist (default build/LEVEL/1_synth.v)")
     parser.add_argument("--slice-netlist", help="tkp_slice netlist read with the top's (default build/tkp_slice/1_synth.v)")
-    parser.add_argument("--layer-mask", action="store_true",
-                        help="at the top, write 0xF3 to register 1 and read it back, reset both domains in "
-                             "mid-traffic and read it again at once: 0x03 is due (release 1.1)")
     parser.add_argument("--work", help="scratch folder, kept (default: a temporary one, removed after a pass)")
     args = parser.parse_args()
     levels = args.level or list(LEVELS)
     if args.netlist and len(levels) != 1:
         parser.error("--netlist needs one --level")
-    if args.layer_mask and "tkp_top" not in levels:
-        parser.error("--layer-mask needs the level tkp_top")
     sources = [args.only] if args.only else ["rtl", "netlist"]
 
     checks = Checks()
@@ -116,13 +111,12 @@ def main():
                 else:
                     files = netlist_sources(level, args)
                 print(f"{label}: {', '.join(files)}; work folder {work}", flush=True)
-                layer_mask = args.layer_mask and level == "tkp_top"
-                output = simulate(level, source, files, work, ["+layer_mask"] if layer_mask else [])
+                output = simulate(level, source, files, work)
                 for line in output.splitlines():
                     if "checked after the release" in line or line.startswith("register 1"):
                         print(f"{label}: {line.strip()}")
                 names = checks.take(output)
-                for result in RESULTS[level] + (LAYER_MASK_RESULTS if layer_mask else []):
+                for result in RESULTS[level] + (LAYER_MASK_RESULTS if level == "tkp_top" else []):
                     if f"reset_{label}_{result}" not in names:
                         checks.cannot_run(f"reset_{label}_{result}", "the bench printed no result")
             except CannotRun as problem:

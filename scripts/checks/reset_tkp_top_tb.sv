@@ -22,7 +22,7 @@ module reset_tkp_top_tb;
   logic        ro_last;
   logic [19:0] scan_out;
 
-  // Idle unless the register 1 step runs
+  // Idle until the register 1 step
   logic        smp_valid = 1'b0;
   logic [19:0] smp_data = 20'd0;
   logic [4:0]  smp_pad = 5'd0;
@@ -257,9 +257,7 @@ module reset_tkp_top_tb;
     result("ro_last_unknown_cycles", unknown[4]);
     result("scan_out_link_unknown_cycles", unknown[5]);
     result("ro_data_unknown_while_valid", unknown[6]);
-    if ($test$plusargs("layer_mask")) begin
-      register1_step();
-    end
+    register1_step();
     $display("RESET DONE");
     $finish;
   end

@@ -262,6 +262,69 @@ def test_trigger_word_projection():
     assert word >> 15 == 1
 
 
+def matcher(register):
+    """A top whose matcher sees identity geometry and L = 10 * charge[7:2], with register 1 written."""
+    top = tkp.Top(fit_entries=8)
+    top.geometry = {address: 0 for address in range(512)}
+    top.likelihood = {address: 10 * (address & 63) for address in range(256)}
+    top.ll_threshold = 0
+    top.write_top_register(tkp.TOP_MIN_LAYERS, register)
+    return top
+
+
+def send(top, layer, words, cycle=0):
+    top.slices[layer].trk_words += [(int(j == len(words) - 1), word) for j, word in enumerate(words)]
+    top.collect_tracklets(cycle)
+
+
+def test_layer_register_fields():
+    top = tkp.Top(fit_entries=8)
+    assert top.read_top_register(tkp.TOP_MIN_LAYERS) == 0x03
+    for written, read in ((0xFF, 0xF7), (0x5A, 0x52), (0x0C, 0x04), (0x90, 0x90)):
+        top.write_top_register(tkp.TOP_MIN_LAYERS, written)
+        assert top.read_top_register(tkp.TOP_MIN_LAYERS) == read
+    assert (top.min_layers, top.layer_mask) == (0, 9)
+    top.reset_core()
+    assert top.read_top_register(tkp.TOP_MIN_LAYERS) == 0x03
+
+
+def test_masked_layer_joins_no_group():
+    # Four equal projections: layer 3 masked takes the group to layers 0 to 2, each of which counts
+    top = matcher(0x83)
+    for layer in range(4):
+        send(top, layer, [tracklet(1000)])
+    assert top.trg_words == [(1 << 15) | (0b0111 << 11) | (3 << 8)]
+
+    # With min_layers 4 no group is valid, and the electron bit stays 0
+    top = matcher(0x84)
+    for layer in range(4):
+        send(top, layer, [tracklet(1000)])
+    assert top.trg_words == [0]
+
+
+def test_masked_layer_adds_nothing_to_the_sum():
+    # charges 100, 104, 108 and 200 give L = 250, 260, 270 and 500
+    top = matcher(0x13)
+    top.ll_threshold = 260 + 270 + 500
+    for layer, charge in enumerate((100, 104, 108, 200)):
+        send(top, layer, [tracklet(1000, charge=charge)])
+    top.ll_threshold += 1
+    for layer, charge in enumerate((100, 104, 108, 200)):
+        send(top, layer, [tracklet(1000, charge=charge)])
+    assert [word >> 15 for word in top.trg_words] == [1, 0]
+    assert [(word >> 11) & 15 for word in top.trg_words] == [0b1110, 0b1110]
+
+
+def test_matcher_waits_for_a_masked_layer():
+    top = matcher(0x43)
+    for layer in (0, 1, 3):
+        send(top, layer, [tracklet(1000), tracklet(1500)])
+    assert top.trg_words == []
+    send(top, 2, [tracklet(1000)], cycle=5)
+    assert top.trg_words == [(1 << 15) | (0b1011 << 11) | (6 << 8)]
+    assert [len(layer_words) for layer_words in top.log["event_tracklets"][0][2]] == [2, 2, 1, 2]
+
+
 def test_packet_lengths_and_headers():
     assert tkp.parse_packet([0x05, 0x01, 0xFF, 1, 2, 3, 4]) == tkp.Packet("write", 5, 0x1FF, 0x01020304)
     assert tkp.parse_packet([0x06, 0x00, 0x10, 0xAB, 0xCD]).data == 0xABCD
