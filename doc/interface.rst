@@ -228,7 +228,13 @@ buffer 1. Sample word w = 12 * bin + pair of an event in slot s is at address
   the same.
 * ``evt_full`` is high while no slot is free.
 
-The readout queue holds up to eight events in the order of their accepts.
+The readout queue holds accepted events in the order of their accepts until their parts
+start, so the part being sent is not in it. An accept with data always enters the queue. An
+accept without data enters it only while fewer than eight events are in the queue, and
+otherwise gets no part and counts in ``nodata_count`` of the next header. The queue therefore
+holds at most twelve events, at most four of them with data. The queue is counted two cycles
+after the decision's port cycle, so a part that starts within three cycles of that port cycle
+may or may not have left it.
 
 A decision and an event opening in the same cycle see the state before each other: the
 decision cannot match the opening event, and the opening event cannot take a slot that the
@@ -247,8 +253,9 @@ Bits       Slice header
 [27:26]    slice index, sent as 0 and filled in by the merger
 [25]       1 if the event's samples follow
 [24]       0
-[23:16]    ``nodata_count``: accepted events without data since the last header,
-           this one included, saturating at 255
+[23:16]    ``nodata_count``: accepts without data since the previous header that got
+           no part of their own, plus one if this header's event has no data,
+           saturating at 255
 [15:8]     tag errors since the last header, saturating at 255
 [7:0]      event number
 =========  ==============================================================
@@ -290,6 +297,12 @@ Reset of one clock domain alone
   sees the link in reset, empties its side of the FIFO and holds its next record.
 * A reset of either domain drops the rest of any record under way. The first word on the link
   after that reset is an abort word with the cause bits set.
+* Each domain learns of the other's reset through a two-stage synchronizer in its own clock
+  and clears its side of the FIFO on its own clock edges, so no register of one domain is
+  cleared or disturbed by the other domain's reset. The link side loads no word until eight
+  ``link_clk`` cycles after its own reset has ended and the core domain is seen out of reset.
+  Each reset must be held low for at least two cycles of its own clock, so that the other
+  domain sees it.
 * Either reset may be released in any cycle. Each is synchronized at the top in its own
   domain, and the core reset then passes the distribution register, so the core domain leaves
   reset on the third clk edge after ``rst_n`` rises: samples and command bytes in the first
