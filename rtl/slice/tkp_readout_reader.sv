@@ -2,7 +2,9 @@
 // slice header, then the 240 sample words of a stored event. Words reach the rd output
 // register through a four-word FIFO, and a word is started only while the FIFO has room
 // for it and every word in flight, so rd_ready moves just the output register and the
-// FIFO read side. The header's two counts are filled in as it enters the output register.
+// FIFO read side. The header's two counts are filled in as it enters the output register:
+// tag errors since the last header, and accepts without data that got no part of their
+// own, plus the header's own event when it has none.
 module tkp_readout_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +16,7 @@ module tkp_readout_reader (
   input  logic        filling,
   input  logic [1:0]  store_slot,
   input  logic        tag_error,
-  input  logic        nodata_accept,
+  input  logic        nodata_dropped,
   output logic        read_enable,
   output logic        read_buffer,
   output logic [8:0]  read_address,
@@ -156,36 +158,41 @@ module tkp_readout_reader (
     end
   end
 
-  // Tag errors and accepts without data since the last header
+  // Tag errors and dropped accepts without data since the last header
   // The restart after a header is applied one cycle late, so rd_ready reaches only the
   // flag header_taken: in the cycle after a header leaves, the counts are just the
   // previous cycle's increments.
   logic       header_taken;
   logic       last_tag_error;
-  logic       last_nodata_accept;
+  logic       last_nodata_dropped;
   logic [7:0] tag_count;
   logic [7:0] nodata_count;
   logic [7:0] tag_since;
   logic [7:0] nodata_since;
 
   assign tag_since = header_taken ? {7'd0, last_tag_error} : tag_count;
-  assign nodata_since = header_taken ? {7'd0, last_nodata_accept} : nodata_count;
+  assign nodata_since = header_taken ? {7'd0, last_nodata_dropped} : nodata_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_taken <= 1'b0;
       last_tag_error <= 1'b0;
-      last_nodata_accept <= 1'b0;
+      last_nodata_dropped <= 1'b0;
       tag_count <= '0;
       nodata_count <= '0;
     end else begin
       header_taken <= fifo_pop && fifo_header[read_pointer];
       last_tag_error <= tag_error;
-      last_nodata_accept <= nodata_accept;
+      last_nodata_dropped <= nodata_dropped;
       tag_count <= (tag_error && tag_since != 8'd255) ? tag_since + 8'd1 : tag_since;
-      nodata_count <= (nodata_accept && nodata_since != 8'd255) ? nodata_since + 8'd1 : nodata_since;
+      nodata_count <= (nodata_dropped && nodata_since != 8'd255) ? nodata_since + 8'd1 : nodata_since;
     end
   end
+
+  // A header is last exactly when its event has no data, and then counts itself
+  logic [7:0] nodata_field;
+
+  assign nodata_field = (fifo_last[read_pointer] && nodata_since != 8'd255) ? nodata_since + 8'd1 : nodata_since;
 
   // Output register, held while rd_ready is low
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,7 +204,7 @@ module tkp_readout_reader (
       rd_slot <= '0;
     end else if (load) begin
       rd_valid <= fifo_count != 3'd0;
-      rd_data <= fifo_header[read_pointer] ? fifo_word[read_pointer] | {8'd0, nodata_since, tag_since, 8'd0}
+      rd_data <= fifo_header[read_pointer] ? fifo_word[read_pointer] | {8'd0, nodata_field, tag_since, 8'd0}
                                            : fifo_word[read_pointer];
       rd_last <= fifo_last[read_pointer];
       rd_drain <= fifo_drain[read_pointer] && fifo_count != 3'd0;

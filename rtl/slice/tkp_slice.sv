@@ -56,7 +56,7 @@ module tkp_slice #(
   logic             lost_event;
   logic [3:0]       missed_events;
   logic             unknown_decision;
-  logic             nodata_accept;
+  logic             nodata_dropped;
   logic [7:0]       slot_state;
   logic [7:0]       event_count;
 
@@ -208,7 +208,7 @@ module tkp_slice #(
     .lost_event         (lost_event),
     .missed_events      (missed_events),
     .unknown_decision   (unknown_decision),
-    .nodata_accept      (nodata_accept),
+    .nodata_dropped     (nodata_dropped),
     .slot_state         (slot_state),
     .event_count        (event_count),
     .evt_full           (evt_full)
@@ -247,7 +247,7 @@ module tkp_slice #(
     .filling            (filling),
     .store_slot         (store_slot),
     .tag_error          (tag_error),
-    .nodata_accept      (nodata_accept),
+    .nodata_dropped     (nodata_dropped),
     .read_enable        (read_enable),
     .read_buffer        (read_buffer),
     .read_address       (read_address),

@@ -1,7 +1,9 @@
 // Slot manager. An opening event takes the lowest free slot of the event buffer, or a
 // place in the list of events waiting without data. A decision first rejects every
 // older waiting event, then queues, frees or drops the event it names; accepted events
-// wait in the readout queue, and a read-out slot stays drained until released.
+// wait in the readout queue, and a read-out slot stays drained until released. An accept
+// without data is queued only while fewer than eight events wait, and a stored accept
+// always is, so the queue has twelve entries.
 module tkp_slot_manager (
   input  logic       clk,
   input  logic       rst_n,
@@ -25,7 +27,7 @@ module tkp_slot_manager (
   output logic       lost_event,
   output logic [3:0] missed_events,
   output logic       unknown_decision,
-  output logic       nodata_accept,
+  output logic       nodata_dropped,
   output logic [7:0] slot_state,
   output logic [7:0] event_count,
   output logic       evt_full
@@ -71,13 +73,14 @@ module tkp_slot_manager (
   logic [3:0][7:0] list_number;
 
   // Readout queue
-  logic [7:0]      entry_stored;
-  logic [7:0][1:0] entry_slot;
-  logic [7:0][7:0] entry_number;
-  logic [2:0]      head;
-  logic [2:0]      tail;
-  logic [3:0]      count;
-  logic [2:0]      nodata_queued;
+  localparam int QUEUE_DEPTH = 12;
+
+  logic [QUEUE_DEPTH-1:0]      entry_stored;
+  logic [QUEUE_DEPTH-1:0][1:0] entry_slot;
+  logic [QUEUE_DEPTH-1:0][7:0] entry_number;
+  logic [3:0]                  head;
+  logic [3:0]                  tail;
+  logic [3:0]                  count;
 
   // Opening
   logic       slot_found;
@@ -152,14 +155,16 @@ module tkp_slot_manager (
   end
 
   // Queue entry of an accept
-  // At most four entries without data are queued, so a stored event always finds room
-  // in the eight. An accept without data beyond those four gets no part of its own; it
-  // still counts in nodata_count of the next header.
+  // At most four stored events are queued, one a slot, so twelve entries hold them on top
+  // of eight. An accept without data that finds eight events waiting gets no part of its
+  // own and is counted in nodata_count of the next header.
   logic push;
   logic push_stored;
+  logic push_nodata;
 
   assign push_stored = decision_accept && slot_hit;
-  assign push = push_stored || (decision_accept && list_hit && nodata_queued != 3'd4);
+  assign push_nodata = decision_accept && list_hit && count < 4'd8;
+  assign push = push_stored || push_nodata;
 
   // Next slot and list state
   logic [3:0][1:0] state_next;
@@ -241,19 +246,23 @@ module tkp_slot_manager (
       lost_event <= 1'b0;
       missed_events <= '0;
       unknown_decision <= 1'b0;
-      nodata_accept <= 1'b0;
+      nodata_dropped <= 1'b0;
     end else begin
       lost_event <= event_open && !slot_found && !list_found;
       missed_events <= older_total;
       unknown_decision <= decision_valid && !slot_hit && !list_hit;
-      nodata_accept <= decision_accept && list_hit;
+      nodata_dropped <= decision_accept && list_hit && !push_nodata;
     end
   end
 
   // Readout queue
-  logic pop;
+  logic       pop;
+  logic [3:0] head_next;
+  logic [3:0] tail_next;
 
   assign pop = queue_pop && count != 4'd0;
+  assign head_next = (head == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : head + 4'd1;
+  assign tail_next = (tail == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : tail + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,19 +272,17 @@ module tkp_slot_manager (
       head <= '0;
       tail <= '0;
       count <= '0;
-      nodata_queued <= '0;
     end else begin
       if (push) begin
         entry_stored[tail] <= push_stored;
         entry_slot[tail] <= hit_slot;
         entry_number[tail] <= decision_number;
-        tail <= tail + 3'd1;
+        tail <= tail_next;
       end
       if (pop) begin
-        head <= head + 3'd1;
+        head <= head_next;
       end
       count <= count + {3'd0, push} - {3'd0, pop};
-      nodata_queued <= nodata_queued + {2'd0, push && !push_stored} - {2'd0, pop && !entry_stored[head]};
     end
   end
 

@@ -1,7 +1,10 @@
 // Sixteen-word FIFO from clk to link_clk. The storage is a register file written on clk and read through a
 // multiplexer on link_clk, and the pointers cross as Gray codes through tkp_sync2. Each side is reset by its
-// own domain's reset and by the other domain's, brought over by a tkp_sync2 as a reset synchronizer, so a reset
-// of either domain empties both sides in the same instant. Towards the merger we report whether the link is up
+// own domain's reset alone. It sees the other domain's reset as a level through a tkp_sync2 and clears itself
+// on its own clock edge while that level is low, so no register here changes between its clock's edges
+// because of the other domain. The link side loads nothing until eight link_clk cycles after its own reset
+// and the core reset have both ended: a pointer cleared on the other side may cross as a mix of its old and
+// new Gray bits for a cycle, and the wait outlasts that. Towards the merger we report whether the link is up
 // and whether the link domain was reset since the last abort word, which is the first word loaded afterwards.
 module tkp_readout_fifo (
   input  logic        clk,
@@ -24,7 +27,7 @@ module tkp_readout_fifo (
 
   // Core side
   logic              link_alive;
-  logic              core_side_rst_n;
+  logic              link_down;
   logic [4:0]        write_pointer;
   logic [4:0]        write_pointer_next;
   logic [4:0]        write_gray;
@@ -37,40 +40,38 @@ module tkp_readout_fifo (
 
   // Link side
   logic              core_alive;
-  logic              link_side_rst_n;
+  logic              core_down;
+  logic [2:0]        settle_count;
+  logic              settled;
   logic              link_fresh;
   logic [4:0]        read_pointer;
   logic [4:0]        read_pointer_next;
   logic [4:0]        read_gray;
   logic [4:0]        write_gray_sync;
+  logic [4:0]        write_gray_seen;
   logic              load;
 
-  // Resets across the domains
+  // Each domain's reset seen by the other as a level
   tkp_sync2 u_link_alive_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (link_rst_n),
     .q     (link_alive)
   );
 
   tkp_sync2 u_core_alive_sync (
     .clk   (link_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (link_rst_n),
+    .d     (rst_n),
     .q     (core_alive)
   );
 
-  // The tester drives both sides from their own domain's reset in test mode
-  assign core_side_rst_n = test_mode ? rst_n : (rst_n && link_alive);
-  assign link_side_rst_n = test_mode ? link_rst_n : (link_rst_n && core_alive);
+  // In test mode each side answers to its own domain's reset alone
+  assign link_down = !link_alive && !test_mode;
+  assign core_down = !core_alive && !test_mode;
 
-  // Link state towards the merger
-  tkp_sync2 u_link_up_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (link_alive),
-    .q     (link_up)
-  );
+  // The merger sees the link go down in the cycle in which the write side is cleared
+  assign link_up = link_alive;
 
   tkp_sync2 u_link_fresh_sync (
     .clk   (clk),
@@ -83,7 +84,7 @@ module tkp_readout_fifo (
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_read_gray_sync
     tkp_sync2 u_sync (
       .clk   (clk),
-      .rst_n (core_side_rst_n),
+      .rst_n (rst_n),
       .d     (read_gray[bit_index]),
       .q     (read_gray_sync[bit_index])
     );
@@ -96,8 +97,11 @@ module tkp_readout_fifo (
   assign write_enable = write_valid && link_up;
   assign write_pointer_next = write_pointer + 5'd1;
 
-  always_ff @(posedge clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      write_gray <= 5'd0;
+    end else if (link_down) begin
       write_pointer <= 5'd0;
       write_gray <= 5'd0;
     end else if (write_enable) begin
@@ -113,10 +117,9 @@ module tkp_readout_fifo (
     .gated_clk (storage_clk)
   );
 
-  always_ff @(posedge storage_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
-      storage <= '0;
-    end else if (write_enable) begin
+  // No reset: a word is read only after its write pointer has crossed
+  always_ff @(posedge storage_clk) begin
+    if (write_enable) begin
       storage[write_pointer[3:0]] <= {write_last, write_data};
     end
   end
@@ -125,17 +128,46 @@ module tkp_readout_fifo (
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_write_gray_sync
     tkp_sync2 u_sync (
       .clk   (link_clk),
-      .rst_n (link_side_rst_n),
+      .rst_n (link_rst_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_sync[bit_index])
     );
   end
 
-  assign load = (read_gray != write_gray_sync) && (!ro_valid || ro_ready);
+  // A third stage on the write pointer: a core reset clears write_gray at once, and the
+  // mix of Gray bits that may cross must reach load no earlier than core_down does
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      write_gray_seen <= 5'd0;
+    end else begin
+      write_gray_seen <= write_gray_sync;
+    end
+  end
+
+  // Wait after either reset
+  assign settled = settle_count == 3'd7;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      settle_count <= 3'd0;
+    end else if (core_down) begin
+      settle_count <= 3'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign load = !core_down && settled && (read_gray != write_gray_seen) && (!ro_valid || ro_ready);
   assign read_pointer_next = read_pointer + 5'd1;
 
-  always_ff @(posedge link_clk or negedge link_side_rst_n) begin
-    if (!link_side_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      read_pointer <= 5'd0;
+      read_gray <= 5'd0;
+      ro_valid <= 1'b0;
+      ro_data <= 32'd0;
+      ro_last <= 1'b0;
+    end else if (core_down) begin
       read_pointer <= 5'd0;
       read_gray <= 5'd0;
       ro_valid <= 1'b0;

@@ -2,10 +2,9 @@
 // in turn, each taken up to its rd_last with the slice index set in its header; between records a due abort
 // word goes first, then the waiting configuration replies. rd_ready and the words towards the FIFO are
 // registered, so rd_ready is offered only while the FIFO has room for the three words that may be in flight.
-// Reset handshake: each side of the FIFO is reset by the resets of both domains, the other domain's reset
-// arriving through a tkp_sync2 used as a reset synchronizer, so a reset of either domain empties both sides at
-// once. While the FIFO reports the link down, no record starts and the rest of a record under way is drained
-// from the slices but not written. After our own reset, or once the link is up again, the first word is the
+// Link reset: the FIFO clears its write side on a clk edge in the cycle in which it reports the link down, so
+// space_ok and link_up only change on clk edges. While the link is down, no record starts and the rest of a
+// record under way is drained from the slices but not written. After our own reset, or once the link is up again, the first word is the
 // abort word {4'b1010, 26'b0, core_reset, link_reset}.
 module tkp_readout_merger (
   input  logic             clk,
