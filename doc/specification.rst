@@ -181,7 +181,9 @@ A decision frees or queues an event's slot, and a slot freed after readout is re
 four slices together, by a broadcast write, only once every slice has sent its part of the
 record. The slices therefore always agree on which events are stored. An event that finds no
 free slot still goes through the fit, waits for its decision in a short list, and if accepted
-gets a record with headers only.
+gets a record with headers only, provided that fewer than eight events wait for readout. The
+readout queue has twelve entries, so that the accept of a stored event, of which at most four
+wait, always finds room. An accept without data beyond the eight is counted in the next header.
 
 Clocks, resets and modes
 ------------------------
@@ -214,9 +216,15 @@ test_mode bypasses the synchronizers and the distribution registers so that the 
 reset.
 
 The only crossings are in the readout path: a 16-entry asynchronous FIFO with Gray pointers
-from clk to link_clk, and the reset handshake between its two sides. Each side learns of the
-other's reset through a two-stage synchronizer. Crossing paths are bounded by set_max_delay
-8.0 ns with -ignore_clock_latency and have no hold check.
+from clk to link_clk, and the reset handshake between its two sides. Each side is reset by its
+own domain's reset alone. It learns of the other's reset as a level through a two-stage
+synchronizer and then clears itself on its own clock edges, so no register of one domain changes
+between its clock edges because of the other domain's reset. A pointer cleared on one side may
+cross as a mix of its old and new Gray bits for a cycle. The link side therefore takes the write
+pointer through a third stage, one more than the core reset's level has, and loads nothing for
+eight link_clk cycles after either reset. Each reset must stay low for two cycles of its own
+clock so that the other side sees it. Crossing paths are bounded by set_max_delay 8.0 ns with
+-ignore_clock_latency and have no hold check.
 
 Full scan uses muxed scan flops inserted by the flow. Chains never mix clocks and never end on a
 synchronizer's first stage. The slice has four chains, and the top three core chains and one
@@ -357,21 +365,17 @@ a row lies more than 160 um from a spare. Metal fill is added to the routed data
 before extraction, so timing is closed on the filled database, and active fill is added to the
 GDS.
 
-Release 1.1: layer mask
------------------------
+Layer mask
+----------
 
-Release 1.1 adds a layer mask, with which the host can take any of the four layers out of
-matching. It is made as a metal-only ECO of ``tkp_top`` on its spare cells, and the slices, the
-floorplan and every placed cell of release 1.0.1 stay where they are. The sections above describe
-release 1.0.1 and hold for release 1.1 except where this one differs. The register and the
+The layer mask lets the host take any of the four layers out of matching. The register and the
 matching rule as the host sees them are in the interface document (Spurwing-TKP interface, Top
 registers, and Layer mask under Matcher and trigger word).
 
 The mask is four flops, ``layer_mask``, in the top registers. A write to register 1 loads them
 from bits [7:4] with the same enable that loads ``min_layers`` from bits [2:0], and the core
-reset clears them as it sets ``min_layers``. They are clocked like ``min_layers``, from the
-settings clock gate, whose enable is high for every write to a top register and therefore for
-every write to register 1.
+reset clears them as it sets ``min_layers``. They are clocked from the settings clock gate beside
+``min_layers``.
 
 In the matcher, bit k acts where a word of layer k is found to be null. The term
 ``word_data[k] != 0`` feeds both the layer's arrival slots and the enable of its store, and one
@@ -379,62 +383,8 @@ gate per layer clears it while the layer is masked. A masked word therefore take
 enters the waiting set or the lookup choice, and is never projected or checked against the
 window. Clearing only the ``present`` bits would not be enough. The word would still wait, be
 looked up and set its ``in_window`` bits through the pair check, and would then join groups. A
-masked layer's ``trk_last`` still completes the layer, and the matcher waits for that slice as in
-release 1.0.1. The slices do not see the mask at all.
-
-The change is drawn on the released top's final database by ``eco/layer_mask.py``, which finds
-its points by query and takes the nearest free spare of each kind. It uses 23 of the top's 987
-spares and adds, moves or removes no cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-     - Connection
-   * - Mask flops
-     - 4 sg13g2_sdfrbpq_1
-     - on ungated leaves of the core clock; reset from the nearest branch of the core reset tree
-       with room under the fanout limit of 8, scan enable likewise
-   * - Load of each flop
-     - 4 sg13g2_mux2_1
-     - holds the flop unless register 1 is written, selected by the write select of
-       ``min_layers`` through one sg13g2_buf_4
-   * - Read-back of bits [7:4]
-     - 4 sg13g2_a21oi_1
-     - each takes the place of the inverter after ``register_read_data[4+k]`` and adds the term
-       (address 1 and mask bit k)
-   * - Null-word term
-     - 5 sg13g2_inv_2 and 5 sg13g2_nor2_2
-     - each gate that takes the layer's zero test computes not (zero or other); its output is
-       inverted and NORed with mask bit k
-
-The RTL clocks the mask from the settings clock gate beside ``min_layers``. No spare flop hangs
-on that gate's leaves near the decoder, so the ECO puts the flops on ungated core leaves and lets
-the multiplexer hold them, which the equivalence check proves to be the same next state. Synthesis
-split layer 2's zero test over two gates (a 24-bit and an 8-bit part feeding an a21oi and an
-a221oi), so that layer has two gated outputs and the others one. The mask flops follow
-``min_layers[0]`` in scan chain 18, which grows from 1,344 to 1,348 flops. The stage writes the
-chain report of the changed top (``reports/4_2_chains.txt``), the list of used spares
-(``used_spares.txt``) and a report of each spare's role, its distance and the estimated slack at
-its output (``reports/eco_layer_mask.txt``).
-
-Every free site of the final database holds a filler, and a diode would move or replace cells of
-the base layers, so an antenna on a changed net may only be mended by routing. The routing stage
-(``eco/layer_mask_route.tcl``) repairs antennas with ``repair_antennas -jumper_only`` and fails on
-any marker that detailed routing leaves. The project's checks are given the changed top's own
-database, netlist, chain report and RTL (the ``*-mask`` targets), and the spare share and distance
-are counted without the used spares.
-
-The release 1.0.1 sources stay exactly as they are, so that ``make`` still rebuilds its
-database. The changes of release 1.1 to the RTL, the model and the testbenches are patches in
-``eco/``, applied to a copy of the sources by ``make eco-source``, which builds the copy in
-``$(BUILD)/tkp_top_mask/src``. The copy is made again whenever a patch or a copied file changes
-content. ``make final-tkp_top_mask`` synthesizes the patched RTL (for the equivalence check only),
-draws the change on ``$(BUILD)/tkp_top/6_final.odb``, routes it, fills metal again and writes the
-final files, GDS and timing reports as for the base top. The changed top is signed off by
-``signoff/tkp_top_mask.toml``, whose frozen table keeps the base layers, placement, pins, ports
-and outline of the released top.
+masked layer's ``trk_last`` still completes the layer, and the matcher waits for that slice as
+for any other. The slices do not see the mask at all.
 
 Verification
 ------------
