@@ -67,6 +67,12 @@ Every slice output is driven by a register. The inputs are registered at the bou
 ``trk_ready`` and ``rd_ready``, which act on the output registers of their own port in the
 same cycle, so a word offered with ready low is held and never replaced.
 
+The top holds ``trk_ready`` high outside reset. A slice keeps four tracklet words behind its
+output register and loses any word that finds them full. ``trk_ready`` may be low for at most
+200 cycles at a time, with at least four cycles high between. A longer stall is not allowed,
+because a lost ``trk_last`` makes every later event's words be taken as those of the event
+before.
+
 Events
 ------
 
@@ -226,7 +232,9 @@ buffer 1. Sample word w = 12 * bin + pair of an event in slot s is at address
   event number to the register ``release``, which the readout merger asks for once every slice
   has sent the record. All four slices are released in the same cycle, so their slots stay
   the same.
-* ``evt_full`` is high while no slot is free.
+* ``evt_full`` is high while no slot is free. It is registered and shows the slots three cycles
+  after the port cycle of the opening sample, of the decision or of the release's data byte
+  that changed them.
 
 The readout queue holds accepted events in the order of their accepts until their parts
 start, so the part being sent is not in it. An accept with data always enters the queue. An
@@ -238,7 +246,8 @@ may or may not have left it.
 
 A decision and an event opening in the same cycle see the state before each other: the
 decision cannot match the opening event, and the opening event cannot take a slot that the
-decision frees.
+decision frees. An event that opens in the cycle after a release's data byte, or later, can
+take the slot that the release frees, and one that opens in the cycle of the data byte cannot.
 
 Readout words
 -------------
@@ -293,10 +302,18 @@ Reset of one clock domain alone
 
 * While ``rst_n`` is low, the sample, command and slice ports take nothing, ``trg_valid`` is
   low, and the core side of the clock-crossing FIFO is empty.
+* A core reset drops the trigger word of every event whose word has not been issued. It leaves
+  the geometry and likelihood tables as they are, except that a table write under way when
+  ``rst_n`` falls may be lost or leave one word wrong.
 * While ``link_rst_n`` is low, ``ro_valid`` is low and ``ro_ready`` is ignored. The core side
   sees the link in reset, empties its side of the FIFO and holds its next record.
+  ``link_clk`` may be stopped while ``link_rst_n`` is held low, and must run when ``link_rst_n``
+  rises.
 * A reset of either domain drops the rest of any record under way. The first word on the link
   after that reset is an abort word with the cause bits set.
+* A link reset empties the crossing FIFO (16 words), so every reply and record already passed
+  to it is lost with the rest of the record under way. Later records and replies wait and
+  follow the abort word.
 * Each domain learns of the other's reset through a two-stage synchronizer in its own clock
   and clears its side of the FIFO on its own clock edges, so no register of one domain is
   cleared or disturbed by the other domain's reset. The link side loads no word until eight
@@ -327,25 +344,35 @@ Header      Packet                    Bytes after the header
 ``0x21``    accept                    event number
 ==========  ========================  ==================================================
 
-========  =====================  ===========  ==============
-Target    What                   Data bytes   Address range
-========  =====================  ===========  ==============
-0 .. 3    slice k registers      1            0 .. 127
-4         top registers          1            0 .. 255
-5         geometry table         4            0 .. 511
-6         likelihood table       2            0 .. 255
-7         all four slices        1            0 .. 127 (write only)
-========  =====================  ===========  ==============
+========  ================================  ===========  ==============
+Target    What                              Data bytes   Address range
+========  ================================  ===========  ==============
+0 .. 3    slice k registers                 1            0 .. 127
+4         top registers                     1            0 .. 255
+5         geometry table                    4            0 .. 511
+6         likelihood table                  2            0 .. 255
+7         all four slices, write only (a    1            0 .. 127
+          read is dropped and counts in
+          ``cmd_error_count``)
+========  ================================  ===========  ==============
 
 A packet whose length does not fit its header, or with another header, is dropped and counts
-in ``cmd_error_count``. A write to a read-only address is ignored. A read of an unused address
-returns 0.
+in ``cmd_error_count``. An address beyond its target's range is unused. A write to a read-only
+or unused address is ignored, and a read of an unused address returns 0.
 
 A decision goes to all four slices in one cycle on the evt ports. A slice register access goes
 over that slice's cfg port: a write is two bytes ``{1, address[6:0]}`` and the data, and a read
 is one byte ``{0, address[6:0]}``, answered by ``cfg_rvalid`` with the data four cycles after
 the byte. The decoder handles one packet at a time, in order, and a reply to a read is queued
-for the link behind any reply still waiting.
+for the link behind any reply still waiting. A packet that ends while the decoder still holds
+the previous one is dropped and counts in ``cmd_error_count``.
+
+The decoder holds up to four replies that have not yet left for the link, counting those still
+waiting for their data. A read that finds them full is dropped, counts in ``cmd_error_count``
+and is not carried out, so a clear-on-read counter keeps its count. A table read that also
+finds the table queue full counts in ``table_drop_count`` alone. The command stream cannot be
+held, and replies wait while an event record is sent, so a host keeps at most four reads
+unanswered.
 
 Table accesses share the tables with the matcher. The decoder puts each table access in a
 four-entry queue. The head of the queue is taken in a cycle in which the matcher chooses no
@@ -381,14 +408,16 @@ Address     Name                Bits   Reset    Meaning
 100         ``slot_state``      8      0        two bits a slot, slot 0 lowest: 0 free, 1 waiting,
                                                 2 queued, 3 drained (read only)
 101         ``event_count``     8      0        number of the next event (read only)
-127         ``release``         8      --       write: frees the drained slot of this event number
+127         ``release``         8      --       a write frees the drained slot of this event
+                                                number, and a read returns 0
 ==========  ==================  =====  =======  =================================================
 
-A write takes effect in the cycle after its data byte. A write to a register that the
-pipeline is using while an event is in flight may apply to part of that event, and which part
-is not defined, so a register is written between events. ``release`` acts at once. The
-counters of addresses 96 to 99 clear when read, and a count in the same cycle as the read is
-kept.
+A write takes effect in the cycle after its data byte. A read returns the register's value
+after every write whose data byte came before the read byte, and before any later one. A write
+to a register that the pipeline is using while an event is in flight may apply to part of that
+event, and which part is not defined, so a register is written between events. ``release`` acts
+at once. The counters of addresses 96 to 99 clear when read, and a count in the cycle of the
+read byte is kept for the next read.
 
 Top registers
 -------------

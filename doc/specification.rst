@@ -202,8 +202,11 @@ by case analysis. ``shift`` holds test_mode at 1 and times scan_en as data, laun
 10 ns after the clock edge at the latest, to every SE and SCE pin, so that it settles between the
 last shift edge and the capture edge. Where scan_en launched on one clock is read by the other
 clock's flops, it is bounded by the 40 ns shift period instead of the crossings' 8 ns. The
-functional SDCs give scan_en 2 ns, which only the flow's repairs see (they free scan_en), so the
-tree is buffered and hold-repaired against one core period. The slice has clk only.
+functional SDCs also give scan_en an input delay, which only the flow's repairs see (they free
+scan_en), so that its tree is buffered and hold-repaired against one core period. The delay is
+0 to 2 ns against clk at the slice pin and 0 ns against each clock at the top port, where the
+paths from one clock into the other clock's flops fall under the crossings' 8 ns. The slice has
+clk only.
 
 ``rst_n`` resets the core domain and ``link_rst_n`` the link domain. Each is synchronized once
 at the top by a two-stage synchronizer in its own domain. The core reset then reaches each
