@@ -6,7 +6,7 @@ PYTHON ?= python3
 FIT_ENTRIES ?= 8
 LEVELS := tkp_slice tkp_top
 
-.PHONY: all cases model-test bench ci early signoff clean
+.PHONY: all cases model-test bench bench-fifo ci early signoff clean
 
 all: cases bench
 
@@ -23,6 +23,16 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
+# Unit bench of the readout FIFO on Icarus, with a behavioural clock gate cell in the bench
+FIFO_BENCH_FILES := tb/tkp_readout_fifo_tb.sv rtl/top/tkp_readout_fifo.sv rtl/common/tkp_sync2.sv \
+  rtl/common/tkp_clock_gate.sv
+
+bench-fifo:
+	@mkdir -p $(BUILD)/bench-fifo
+	iverilog -g2012 -o $(BUILD)/bench-fifo/tkp_readout_fifo_tb.vvp $(FIFO_BENCH_FILES)
+	vvp -n $(BUILD)/bench-fifo/tkp_readout_fifo_tb.vvp | tee $(BUILD)/bench-fifo/run.log
+	tail -n 1 $(BUILD)/bench-fifo/run.log | grep -qx 'BENCH PASS'
+
 -include flow/flow.mk
 -include flow/backend.mk
 
@@ -30,6 +40,7 @@ bench:
 ci: model-test
 	signoff run signoff/tkp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/tkp_slice.ci
 	signoff run signoff/tkp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/tkp_top.ci
+	$(MAKE) bench-fifo
 	$(MAKE) place-tkp_slice synth-tkp_top
 	signoff run signoff/tkp_slice.toml --early $(BUILD)/tkp_slice/4_place.odb
 	signoff run signoff/tkp_top.toml --early $(BUILD)/tkp_top/1_synth.v

@@ -42,7 +42,8 @@
     "plusargs": [
       "+test=workload",
       "+test=tracks",
-      "+test=slots"
+      "+test=slots",
+      "+test=queue"
     ]
   },
   "spec": "doc/specification.rst",

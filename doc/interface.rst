@@ -237,7 +237,9 @@ buffer 1. Sample word w = 12 * bin + pair of an event in slot s is at address
   that changed them.
 
 The readout queue holds accepted events in the order of their accepts until their parts
-start, so the part being sent is not in it. An accept with data always enters the queue. An
+start, so the part being sent is not in it. A part starts when the slice issues its header to
+its readout buffer, which holds up to seven words ahead of ``rd_data``, so it may start while
+the last words of the parts before it are still waiting to be sent. An accept with data always enters the queue. An
 accept without data enters it only while fewer than eight events are in the queue, and
 otherwise gets no part and counts in ``nodata_count`` of the next header. The queue therefore
 holds at most twelve events, at most four of them with data. The queue is counted two cycles
@@ -262,9 +264,9 @@ Bits       Slice header
 [27:26]    slice index, sent as 0 and filled in by the merger
 [25]       1 if the event's samples follow
 [24]       0
-[23:16]    ``nodata_count``: accepts without data since the previous header that got
-           no part of their own, plus one if this header's event has no data,
-           saturating at 255
+[23:16]    ``nodata_count``: accepts without data since the previous header was
+           first offered on ``rd_data`` that got no part of their own, plus one if
+           this header's event has no data, saturating at 255
 [15:8]     tag errors since the last header, saturating at 255
 [7:0]      event number
 =========  ==============================================================

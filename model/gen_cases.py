@@ -819,10 +819,82 @@ def slice_slots(fit_entries, seed):
     return stim
 
 
+def slice_queue(fit_entries, seed):
+    rng = random.Random(seed)
+    stim = SliceStimulus()
+    script = SliceScript(stim)
+    stim.reset(0, 4)
+
+    def simple_event():
+        tracks = [Track(128 * rng.randrange(2, 22) + 64, rng.randrange(-6, 7), rng.randrange(200, 400))]
+        return script.event(event_raw(tracks, rng))
+
+    def restart(cycle):
+        stim.reset(cycle, 4)
+        stim.cursor = cycle + 4 + 10
+        script.number = 0
+        return stim.cursor - 10
+
+    def accept_all(cycle, numbers):
+        for number in numbers:
+            cycle = stim.decision(cycle, number, True) + 1
+        return cycle
+
+    # Five events back to back, the fifth in the list, all accepted in five cycles with rd_ready
+    # low. Only the fifth header counts an event without data.
+    start = restart(20)
+    numbers = [simple_event() for _ in range(5)]
+    decided = accept_all(script.closes[numbers[-1]] + 1, numbers)
+    stim.rd_low.update(range(start, decided + 15))
+    stim.cursor = decided + 1300
+
+    # Three events read out and left drained, then one in the last slot whose header is held.
+    # Four events wait in the list and are accepted, and a ninth, opened once the list has room,
+    # still gets its own part.
+    start = restart(stim.cursor)
+    drained = [simple_event() for _ in range(3)]
+    accept_all(script.closes[drained[-1]] + 31, drained)
+    stim.idle(800)
+    stall = stim.cursor - 10
+    held = simple_event()
+    listed = [simple_event() for _ in range(4)]
+    stim.decision(script.opens[listed[0]] + 41, held, True)
+    decided = accept_all(script.closes[listed[-1]] + 31, listed)
+    stim.cursor = decided + 40
+    last = simple_event()
+    stim.decision(script.closes[last] + 31, last, True)
+    stim.rd_low.update(range(stall, script.closes[last] + 50))
+    stim.cursor = script.closes[last] + 1400
+
+    # With a stored part held after its header, accepts without data fill the queue to eight and
+    # the next ones get no part. Stored events still enter, up to eleven in the queue. The accept
+    # of each list batch's oldest event rejects the three events waiting in the slots before it.
+    start = restart(stim.cursor)
+    stored = [simple_event() for _ in range(4)]
+    batches = [[simple_event() for _ in range(4)]]
+    stim.decision(script.closes[batches[0][-1]] + 31, stored[0], True)
+    decided = accept_all(script.closes[batches[0][-1]] + 61, batches[0])
+    for _ in range(2):
+        stim.cursor = decided + 60
+        for _slot in range(3):
+            simple_event()
+        batches.append([simple_event() for _ in range(4)])
+        decided = accept_all(script.closes[batches[-1][-1]] + 61, batches[-1])
+    stim.cursor = decided + 60
+    refill = [simple_event() for _ in range(3)]
+    batches.append([simple_event() for _ in range(4)])
+    decided = accept_all(script.closes[batches[-1][-1]] + 61, refill)
+    decided = accept_all(decided + 50, batches[-1])
+    stim.rd_low.update(range(start, decided + 60))
+    stim.cursor = decided + 60 + 17 * 300
+    return stim
+
+
 SLICE_CASES = {
     "tracks": slice_tracks,
     "workload": slice_workload,
     "slots": slice_slots,
+    "queue": slice_queue,
 }
 
 

@@ -8,13 +8,19 @@ BINS = 20
 SAMPLE_WORDS = BINS * PAIRS
 SLOTS = 4
 NODATA_LIST = 4
-READOUT_QUEUE = 8
+READOUT_QUEUE = 12
+NODATA_QUEUE_LIMIT = 8
 CFG_READ_DELAY = 4
 
 FREE, WAITING, QUEUED, DRAINED = 0, 1, 2, 3
 
 # Cycles around a port event within which the RTL's pipeline latency may reorder things
 HAZARD_MARGIN = 40
+
+# The RTL counts the readout queue two cycles after the decision's port cycle, and may start a part
+# while the last few words of the one before are still held by rd_ready
+QUEUE_COUNT_MARGIN = 3
+PART_TAIL_WORDS = 8
 
 
 def clamp(value, low, high):
@@ -452,6 +458,8 @@ class QueueEntry:
     number: int
     slot: object  # slot index, or None for an event without data
     accept_cycle: int = 0
+    waiting: int = 0  # events in the readout queue when the accept came
+    dropped: bool = False  # an accept without data that found the queue at its limit
 
 
 class EventSlots:
@@ -512,7 +520,7 @@ class EventSlots:
             changed.append(slot)
             if accept:
                 self.state[slot] = QUEUED
-                entry = QueueEntry(number, slot, cycle)
+                entry = QueueEntry(number, slot, cycle, len(self.queue))
                 self.queue.append(entry)
                 return missed, 0, entry, changed
             self.state[slot] = FREE
@@ -521,8 +529,11 @@ class EventSlots:
         if number in self.nodata:
             self.nodata.remove(number)
             if accept:
-                entry = QueueEntry(number, None, cycle)
-                self.queue.append(entry)
+                entry = QueueEntry(number, None, cycle, len(self.queue))
+                if entry.waiting < NODATA_QUEUE_LIMIT:
+                    self.queue.append(entry)
+                else:
+                    entry.dropped = True
                 return missed, 0, entry, changed
             return missed, 0, None, changed
         return missed, 1, None, changed
@@ -574,7 +585,7 @@ class Slice:
         self.missed_count = 0
         self.unknown_count = 0
         self.event_count = 0
-        self.nodata_since_header = 0
+        self.dropped_since_header = 0
         self.tags_since_header = 0
         self.buffer = [[0] * SAMPLE_WORDS for _ in range(SLOTS)]
         self.current_number = None
@@ -681,10 +692,11 @@ class Slice:
                 and entry.number == self.current_number)
 
     def start_part(self, cycle):
-        entry = self.slots.queue[0]
+        entry = self.slots.queue.pop(0)
         stored = entry.slot is not None
-        header = slice_header(0, stored, self.nodata_since_header, self.tags_since_header, entry.number)
-        self.nodata_since_header = 0
+        nodata_count = saturating_add(self.dropped_since_header, int(not stored))
+        header = slice_header(0, stored, nodata_count, self.tags_since_header, entry.number)
+        self.dropped_since_header = 0
         self.tags_since_header = 0
         self.part = [header]
         if stored:
@@ -700,7 +712,6 @@ class Slice:
         self.rd_words.append((last, word))
         if last:
             entry = self.part_entry
-            self.slots.queue.pop(0)
             if entry.slot is not None:
                 self.slots.state[entry.slot] = DRAINED
                 self.log["drain"].append((cycle, entry.number))
@@ -793,11 +804,12 @@ class Slice:
                 self.log["unknown_rejects_older"].append((cycle, number))
         if entry is not None:
             self.log["accept"].append((cycle, number, entry.slot is not None))
+            assert len(self.slots.queue) <= READOUT_QUEUE
             if entry.slot is None:
-                self.nodata_since_header = saturating_add(self.nodata_since_header)
-                self.log["nodata_accept"].append((cycle, number))
-            if len(self.slots.queue) > READOUT_QUEUE:
-                self.log["queue_overflow"].append(cycle)
+                self.log["nodata_accept"].append((cycle, number, entry.waiting, len(self.part)))
+            if entry.dropped:
+                self.dropped_since_header = saturating_add(self.dropped_since_header)
+                self.log["nodata_dropped"].append((cycle, number, len(self.part)))
 
     @property
     def evt_full(self):
@@ -834,15 +846,34 @@ def slice_hazards(model, margin=HAZARD_MARGIN, resets_checked=True, exact_readou
                                  if key not in ("header", "opening_recent_free", "early_release", "release")})
         log["opening"] = [(c, n, "slot") for c, n, _k in model.log["opening"]]
     tag_errors = [c for c in log["tag_error"]]
-    nodata_accepts = log["nodata_accept"]
 
-    # Header counters against tag errors and accepts of events without data
+    # Header counters against tag errors and accepts that got no part
     for cycle, number, accept_cycle in log["header"]:
         if _near(tag_errors, cycle, margin):
             problems.append(f"header of event {number} at {cycle} near a tag error")
-        for accept, other in nodata_accepts:
-            if other != number and abs(accept - cycle) < margin:
-                problems.append(f"header of event {number} at {cycle} near the accept of event {other}")
+        for accept, other, _left in log["nodata_dropped"]:
+            if abs(accept - cycle) < margin:
+                problems.append(f"header of event {number} at {cycle} near the accept of event {other}, "
+                                f"which gets no part")
+
+    # The RTL may start the next part while the last words of the one before are held, so an accept
+    # that gets no part then may count in either header
+    for cycle, number, words_left in log["nodata_dropped"] if exact_readout else []:
+        if 0 < words_left <= PART_TAIL_WORDS:
+            problems.append(f"accept of event {number} at {cycle} gets no part with {words_left} words "
+                            f"of a part left")
+
+    # Accepts without data against the queue's limit: a part that starts within a few cycles of the
+    # decision can be counted either way. Behind a part with only a few words left, the RTL may have
+    # started any number of header-only parts already.
+    starts = [c for c, _n, _a in log["header"]]
+    for cycle, number, waiting, words_left in log["nodata_accept"] if exact_readout else []:
+        before = [s for s in starts if cycle - QUEUE_COUNT_MARGIN <= s < cycle]
+        after = [s for s in starts if cycle <= s <= cycle + QUEUE_COUNT_MARGIN]
+        early = waiting if 0 < words_left <= PART_TAIL_WORDS else 0
+        if waiting - len(after) - early < NODATA_QUEUE_LIMIT <= waiting + len(before):
+            problems.append(f"accept of event {number} at {cycle} finds {waiting} events in the readout "
+                            f"queue while a part starts")
 
     # Openings with every slot busy against decisions and releases
     changes = sorted(set(log["slot_change"]))
@@ -925,9 +956,6 @@ def slice_hazards(model, margin=HAZARD_MARGIN, resets_checked=True, exact_readou
         if run > 16:
             problems.append(f"trk_ready low for more than 16 cycles at {cycle}")
             break
-
-    for cycle in log["queue_overflow"]:
-        problems.append(f"readout queue over {READOUT_QUEUE} at {cycle}")
 
     for cycle, busy in log["reset_pending"] if resets_checked else []:
         recent_close = [c for c in closes if cycle - 64 < c <= cycle]

@@ -141,6 +141,8 @@ module tkp_top_tb;
   bit last_trg_valid = 1'b0;
 
   // Link side protocol state
+  bit ro_edges_checked = 1'b0;
+  realtime link_edge_ns = -1.0;
   bit last_link_in_reset = 1'b1;
   bit last_ro_valid = 1'b0;
   bit last_ro_ready = 1'b0;
@@ -829,6 +831,7 @@ module tkp_top_tb;
     repeat (RESET_CYCLES) @(posedge link_clk);
     #1;
     link_rst_n = 1'b1;
+    ro_edges_checked = 1'b1;
     for (int n = 0; n < PRE_RESET_LINK_CYCLES; n++) begin
       next_link_noise(draw);
       ro_ready = draw[0] | draw[1];
@@ -950,6 +953,19 @@ module tkp_top_tb;
           end
         end
       end
+    end
+  end
+
+  // The link outputs move only on rising link_clk edges while the link is out of reset. A core
+  // reset must reach them through the link domain's own flops, never through an asynchronous clear.
+  always @(posedge link_clk) begin
+    link_edge_ns = $realtime;
+  end
+
+  always @(ro_valid or ro_data or ro_last) begin
+    if (ro_edges_checked && link_rst_n_pin && $realtime != link_edge_ns) begin
+      fail($sformatf("ro_valid %b ro_last %b ro_data %h changed at %0.3f ns, off a link_clk edge (rst_n %b)",
+                     ro_valid, ro_last, ro_data, $realtime, rst_n_pin));
     end
   end
 

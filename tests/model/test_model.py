@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
+import gen_cases  # noqa: E402
 import tkp_model as tkp  # noqa: E402
 
 
@@ -396,6 +397,102 @@ def test_every_list_entry_rejected_as_older():
     assert entry_.slot == 0
     assert slots.nodata == []
     assert slots.state == [tkp.QUEUED, tkp.FREE, tkp.FREE, tkp.FREE]
+
+
+# Readout queue and nodata_count
+
+def test_queue_takes_accepts_without_data_below_eight():
+    slots = tkp.EventSlots()
+    slots.queue = [tkp.QueueEntry(number, None) for number in range(6)]
+    slots.nodata = [20, 21, 22, 23]
+    for slot in range(tkp.SLOTS):
+        slots.commit_opening(("slot", slot), 24 + slot)
+
+    outcomes = []
+    for number in range(20, 28):
+        _missed, _unknown, entry_, _changed = slots.decide(number, True, cycle=0)
+        outcomes.append((entry_.waiting, entry_.dropped))
+
+    # 20 and 21 bring the queue to eight, so 22 and 23 get no part; stored events enter up to twelve
+    assert outcomes == [(6, False), (7, False), (8, True), (8, True), (8, False), (9, False), (10, False),
+                        (11, False)]
+    assert [entry_.number for entry_ in slots.queue] == list(range(6)) + [20, 21, 24, 25, 26, 27]
+    assert slots.nodata == []
+
+
+def back_to_back(count, first=10, tail=3000):
+    """Slice cycles with `count` events back to back from `first`, and their close cycles."""
+    cycles = [tkp.SliceCycle() for _ in range(first + count * tkp.SAMPLE_WORDS + tail)]
+    closes = []
+    cycle = first
+    for _event in range(count):
+        for index in range(tkp.SAMPLE_WORDS):
+            time_bin, pair = divmod(index, tkp.PAIRS)
+            cycles[cycle] = tkp.SliceCycle(smp_valid=1, smp_bin=time_bin, smp_pad=2 * pair,
+                                           smp_data=(index * 37 + 5) & 0xFFFFF)
+            cycle += 1
+        closes.append(cycle - 1)
+    return cycles, closes
+
+
+def headers(model):
+    """(stored, nodata_count, number) of every slice header sent."""
+    return [((word >> 25) & 1, (word >> 16) & 0xFF, word & 0xFF) for _last, word in model.rd_words
+            if word >> 28 == 0b1000]
+
+
+def test_nodata_count_is_for_the_headers_own_event():
+    # The fifth event waits in the list. All five are accepted one a cycle with rd_ready low, so
+    # the accept without data comes after the first header, and only its own header counts it.
+    cycles, closes = back_to_back(5)
+    for offset in range(5):
+        cycles[closes[-1] + 1 + offset] = tkp.SliceCycle(evt_valid=1, evt_accept=1, evt_number=offset)
+    for cycle in cycles[:closes[-1] + 20]:
+        cycle.rd_ready = 0
+    model = tkp.run_slice(cycles, fit_entries=8)
+    assert headers(model) == [(1, 0, 0), (1, 0, 1), (1, 0, 2), (1, 0, 3), (0, 1, 4)]
+    assert tkp.slice_hazards(model) == []
+
+
+def test_queue_case_parts_and_counts():
+    stim = gen_cases.slice_queue(8, seed=1)
+    model = tkp.run_slice(stim.build(), fit_entries=8)
+    assert tkp.slice_hazards(model) == []
+    stored = [(1, 0, number) for number in range(4)]
+    listed = [(0, 1, number) for number in range(4, 9)]
+    assert headers(model)[:14] == stored + [(0, 1, 4)] + stored + listed
+
+    # A stored part is held after its header while the queue fills. The eight accepts that get no
+    # part count in the next header, which is event 4's; stored events 22 to 24 still enter.
+    assert [number for _cycle, number, _left in model.log["nodata_dropped"]] == [18, 19, 20, 21, 25, 26, 27, 28]
+    assert headers(model)[14:] == ([(1, 0, 0), (0, 9, 4)] + [(0, 1, number) for number in (5, 6, 7, 11, 12, 13, 14)]
+                                   + [(1, 0, number) for number in (22, 23, 24)])
+
+
+def test_queue_limit_near_a_part_start_is_a_hazard():
+    model = tkp.Slice()
+    model.log["header"].append((100, 3, 50))
+    model.log["nodata_accept"].append((102, 9, 7, 0))
+    assert any("readout queue" in problem for problem in tkp.slice_hazards(model))
+
+    # The part started before the count reached the limit either way
+    model.log["nodata_accept"] = [(110, 9, 7, 0)]
+    assert tkp.slice_hazards(model) == []
+
+    # A part with few words left may already have let the next one start
+    model.log["nodata_accept"] = [(110, 9, 8, 3)]
+    assert any("readout queue" in problem for problem in tkp.slice_hazards(model))
+
+
+def test_dropped_accept_near_a_header_is_a_hazard():
+    model = tkp.Slice()
+    model.log["header"].append((100, 3, 50))
+    model.log["nodata_dropped"].append((120, 9, 200))
+    assert any("gets no part" in problem for problem in tkp.slice_hazards(model))
+    model.log["nodata_dropped"] = [(300, 9, 5)]
+    assert any("gets no part" in problem for problem in tkp.slice_hazards(model))
+    model.log["nodata_dropped"] = [(300, 9, 200)]
+    assert tkp.slice_hazards(model) == []
 
 
 def candidate_sums(raw, fit_entries=8):

@@ -114,7 +114,7 @@ that of commit 6c91c91, both unchanged at the head. Figures below come from run 
 |---|---|
 | `rtl/` | SystemVerilog: `slice/`, `top/`, and `common/` (SRAM, clock-gate and synchronizer wrappers) |
 | `model/` | bit-exact reference model in Python, and the generator of `tests/cases/` |
-| `tb/` | self-checking testbenches of both levels |
+| `tb/` | self-checking testbenches of both levels, and a unit testbench of the readout FIFO |
 | `tests/` | `cases/` (generated stimulus and expected outputs), `model/` (model tests) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | the OpenROAD and Yosys stages under make, and the floorplan check |
@@ -134,7 +134,8 @@ make ci
 ```
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on
-the changed top of release 1.1 (its patched copy of the sources is made first), the flow of
+the changed top of release 1.1 (its patched copy of the sources is made first), the readout FIFO's
+unit testbench on Icarus (`make bench-fifo`), the flow of
 `tkp_slice` through global placement, `signoff run --early` at both levels and the floorplan
 check. `make cases` regenerates `tests/cases/` from the model, `make place-tkp_slice` and
 `make place-tkp_top` run the flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice views-final-tkp_slice` first).
