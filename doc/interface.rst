@@ -418,8 +418,9 @@ A write takes effect in the cycle after its data byte. A read returns the regist
 after every write whose data byte came before the read byte, and before any later one. A write
 to a register that the pipeline is using while an event is in flight may apply to part of that
 event, and which part is not defined, so a register is written between events. ``release`` acts
-at once. The counters of addresses 96 to 99 clear when read, and a count in the cycle of the
-read byte is kept for the next read.
+at once. The counters of addresses 96 to 99 clear when read. A count caused in the cycle of the
+read byte, or whose cause came at the ports up to two cycles before it (one for tag errors), is
+kept for the next read.
 
 Top registers
 -------------
@@ -430,8 +431,8 @@ Address     Name                  Bits   Reset    Meaning
 0           ``window``            8      32       window width, in 8/128 pad
 1           ``min_layers``        3      3        bits [2:0], layers a group needs (3 or 4; other
                                                   values act as 3)
-1           ``layer_mask``        4      0        release 1.1 only, bits [7:4], layers taken out of
-                                                  matching (bit 4 + k for layer k)
+1           ``layer_mask``        4      0        bits [7:4], layers taken out of matching
+                                                  (bit 4 + k for layer k)
 2, 3        ``ll_threshold``      16     0xffff   electron threshold on the likelihood sum, high byte
                                                   at 2
 16          ``cmd_error_count``   8      0        command packets dropped (read only)
@@ -443,16 +444,13 @@ Address     Name                  Bits   Reset    Meaning
 
 The counters and ``slot_mismatch`` clear when read.
 
-In release 1.0.1, register 1 holds ``min_layers`` alone, and bits [7:3] are ignored on a write and
-read as 0. Release 1.1 adds ``layer_mask`` in bits [7:4], and a read of register 1 returns both
-fields with bit 3 at 0. A host that wrote ones into bits [7:4] for release 1.0.1, where they did
-nothing, will mask layers on release 1.1.
+A read of register 1 returns both of its fields, with bit 3 at 0.
 
 Matcher and trigger word
 ------------------------
 
 The matcher waits until all four slices have sent an event's ``trk_last``, and numbers events
-from 0 after reset like the slices. Null words take no part, and in release 1.1 neither do the
+from 0 after reset like the slices. Null words take no part, and neither do the
 words of a masked layer (see Layer mask below). Tracklet j of layer k has index
 ``4k + j``, where j counts the slice's tracklets of that event from 0.
 
@@ -479,10 +477,10 @@ Bits       Trigger word
 
 One trigger word is issued for every event, in order, with ``trg_valid`` high for one cycle.
 
-Layer mask (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Layer mask
+~~~~~~~~~~
 
-Release 1.1 takes layer k out of matching while bit k of ``layer_mask`` (bit 4 + k of top
+The matcher takes layer k out of matching while bit k of ``layer_mask`` (bit 4 + k of top
 register 1) is set. The matcher then treats every word of that layer as a null word. Its
 tracklets get no index, are never stored, looked up or projected, join no group, count in no
 group and add nothing to a sum, and the layers field [14:11] of the trigger word never holds the
@@ -498,5 +496,4 @@ register 1 at 0x04 (no mask, ``min_layers`` 4) the trigger word has layers 1111 
 At 0x84 (layer 3 masked) bits [15:8] are all 0, and at 0x83 (layer 3 masked, ``min_layers`` 3)
 the word has layers 0111 and a count of 3.
 
-With every mask bit clear the matcher behaves exactly as in release 1.0.1. As for every
-register, a write while an event is in the matcher may apply to part of that event.
+As for every register, a write while an event is in the matcher may apply to part of that event.
