@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each row below is a fault they showed with a worked case, what was
 done about it, and the test or run that covers it. A second reading of the plan against the
 requirements added rows DR13 to DR16. Reading release 1.0 as an integrator reads a hand-off
-added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for release
-1.1's layer mask (Spurwing-TKP specification, Release 1.1: layer mask).
+added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for the layer mask
+(Spurwing-TKP specification, Layer mask), which was first drawn as a metal-only ECO on the spare
+cells of release 1.0.1. E2 to E4 concern that ECO alone, whose stage and checks stay in ``eco/``
+and run at commit 37eae98. Rows F1 to F3 are faults of the RTL found after release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +189,10 @@ added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for release
      - The mask acts at the null-word decision, one gate a layer, which feeds both the arrival
        slots and the store enable. The paths through that gate are timed at the slow and fast
        corners.
-     - patched top bench with each layer masked alone while all four layers send tracklets with
-       equal P in one cycle, at min_layers 3 and 4, bit-exact against the patched model; the gates'
-       slack at both corners in R25 (worst +0.542 ns setup, +0.183 ns hold)
+     - top bench runs ``mask`` and ``mask_traffic``, with each layer masked alone while all four
+       layers send tracklets with equal P in one cycle, at min_layers 3 and 4, bit-exact against
+       the model; the lookup paths through the gates in the sign-off timing of every run since
+       R26
    * - E2
      - Every free site of the final database holds a filler, so a diode on a changed net would
        move or replace cells of the base layers.
@@ -215,3 +218,35 @@ added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for release
        out.
      - layout check on the changed top, with the used spares listed in its output (R25: 23 used,
        964 left, farthest cell 112.7 um)
+   * - F1
+     - Events 0 to 2 accepted, read out and not released. Event 3 is stored and its header held
+       by rd_ready low, and events 4 to 8 find no slot and are accepted. The readout queue took an
+       accept without data only while fewer than four such entries were queued, so event 8 got no
+       part and its record never reached the link, with no counter showing it.
+     - high
+     - The queue has twelve entries. An accept without data enters while fewer than eight events
+       wait, and a stored accept always does, since at most four wait. An accept without data
+       beyond that is counted in the next header.
+     - slice bench run ``queue`` (six parts for events 3 to 8, and a queue of eleven), failing on
+       the RTL before the repair; model tests of the limit
+   * - F2
+     - Events 0 to 4 accepted in five cycles, event 4 without data. Event 1's header counted event
+       4's accept and event 4's own header had 0, since one running count went into whichever
+       header was formed next.
+     - medium
+     - ``nodata_count`` counts the accepts without data that got no part since the previous
+       header, plus the header's own event when it has no data.
+     - slice bench run ``queue`` (headers of both cases), failing on the RTL before the repair
+   * - F3
+     - ``link_rst_n`` falls while a record is written into the crossing FIFO. The link reset
+       cleared the FIFO's core side asynchronously, so ``space_ok`` changed between clk edges and
+       could leave the merger's ``rd_ready`` metastable, which pairs one slice's part with other
+       slices' parts of another event until a core reset. A core reset likewise cleared
+       ``ro_valid`` and ``ro_data`` between link_clk edges.
+     - high
+     - Each side of the FIFO is reset by its own domain's reset and clears itself on its own clock
+       edges from a synchronized level of the other's. The link side takes the write pointer
+       through a third stage and loads nothing for eight link_clk cycles after either reset.
+     - FIFO unit bench (``make bench-fifo``, 400 resets of one domain, edge assertions on both
+       sides and a scoreboard) and the top bench's edge assertion on the ro ports, both failing on
+       the RTL before the repair
