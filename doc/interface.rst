@@ -369,12 +369,12 @@ the byte. The decoder handles one packet at a time, in order, and a reply to a r
 for the link behind any reply still waiting. A packet that ends while the decoder still holds
 the previous one is dropped and counts in ``cmd_error_count``.
 
-The decoder holds up to four replies that have not yet left for the link, counting those still
-waiting for their data. A read that finds them full is dropped, counts in ``cmd_error_count``
-and is not carried out, so a clear-on-read counter keeps its count. A table read that also
-finds the table queue full counts in ``table_drop_count`` alone. The command stream cannot be
-held, and replies wait while an event record is sent, so a host keeps at most four reads
-unanswered.
+The decoder holds up to four replies that have not yet been written into the crossing FIFO,
+counting those still waiting for their data. A read that finds them full is dropped, counts in
+``cmd_error_count`` and is not carried out, so a clear-on-read counter keeps its count. An
+in-range table read that also finds the table queue full counts in ``table_drop_count`` alone.
+The command stream cannot be held, and replies wait while an event record is sent, so a host
+keeps at most four reads unanswered.
 
 Table accesses share the tables with the matcher. The decoder puts each table access in a
 four-entry queue. The head of the queue is taken in a cycle in which the matcher chooses no

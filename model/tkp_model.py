@@ -11,6 +11,7 @@ NODATA_LIST = 4
 READOUT_QUEUE = 12
 NODATA_QUEUE_LIMIT = 8
 CFG_READ_DELAY = 4
+EVT_FULL_DELAY = 3
 
 FREE, WAITING, QUEUED, DRAINED = 0, 1, 2, 3
 
@@ -154,6 +155,36 @@ class SliceRegisters:
         if address in SLICE_SCALARS:
             return getattr(self, SLICE_SCALARS[address][0])
         return 0
+
+
+# Clear-on-read counters
+
+class ClearOnReadCount:
+    """A saturating counter whose read leaves out causes of the last `keep` cycles before the read.
+
+    The RTL clears the counter while causes of those cycles are still in its pipeline, so they count
+    towards the next read instead.
+    """
+
+    def __init__(self, keep):
+        self.keep = keep
+        self.settled = 0
+        self.recent = []
+
+    def add(self, cycle, amount=1):
+        self.settle(cycle)
+        self.recent.append((cycle, amount))
+
+    def settle(self, cycle):
+        older = [amount for when, amount in self.recent if when < cycle - self.keep]
+        if older:
+            self.settled = saturating_add(self.settled, sum(older))
+            self.recent = [(when, amount) for when, amount in self.recent if when >= cycle - self.keep]
+
+    def read(self, cycle):
+        self.settle(cycle)
+        value, self.settled = self.settled, 0
+        return value
 
 
 # Events and tag check
@@ -580,10 +611,13 @@ class Slice:
         self.registers.reset()
         self.lane.reset()
         self.slots.reset()
-        self.tag_errors = 0
-        self.lost_count = 0
-        self.missed_count = 0
-        self.unknown_count = 0
+        self.counters = {
+            SLICE_TAG_ERRORS: ClearOnReadCount(keep=1),
+            SLICE_LOST_COUNT: ClearOnReadCount(keep=2),
+            SLICE_MISSED_COUNT: ClearOnReadCount(keep=2),
+            SLICE_UNKNOWN_COUNT: ClearOnReadCount(keep=2),
+        }
+        self.full_seen = [False] * (EVT_FULL_DELAY + 1)
         self.event_count = 0
         self.dropped_since_header = 0
         self.tags_since_header = 0
@@ -603,14 +637,8 @@ class Slice:
     # Registers and cfg port
 
     def read_register(self, address, cycle):
-        if address == SLICE_TAG_ERRORS:
-            value, self.tag_errors = self.tag_errors, 0
-        elif address == SLICE_LOST_COUNT:
-            value, self.lost_count = self.lost_count, 0
-        elif address == SLICE_MISSED_COUNT:
-            value, self.missed_count = self.missed_count, 0
-        elif address == SLICE_UNKNOWN_COUNT:
-            value, self.unknown_count = self.unknown_count, 0
+        if address in self.counters:
+            value = self.counters[address].read(cycle)
         elif address == SLICE_SLOT_STATE:
             value = self.slots.state_byte()
         elif address == SLICE_EVENT_COUNT:
@@ -763,13 +791,13 @@ class Slice:
                 self.current_slot = opening_plan[1]
                 self.log["slot_change"].append(cycle)
             elif opening_plan[0] == "lost":
-                self.lost_count = saturating_add(self.lost_count)
+                self.counters[SLICE_LOST_COUNT].add(cycle)
                 self.log["lost"].append(cycle)
             self.event_hits = []
             self.bin_values = [0] * PADS
             self.event_words = [0] * SAMPLE_WORDS
         if framing.tag_error:
-            self.tag_errors = saturating_add(self.tag_errors)
+            self.counters[SLICE_TAG_ERRORS].add(cycle)
             self.tags_since_header = saturating_add(self.tags_since_header)
             self.log["tag_error"].append(cycle)
         if framing.taken:
@@ -788,6 +816,7 @@ class Slice:
         for address, data in self.pending_writes:
             self.registers.write(address, data)
         self.pending_writes = []
+        self.full_seen = self.full_seen[1:] + [self.slots.free_slot() is None]
 
     def decide(self, number, accept, cycle):
         missed, unknown, entry, changed = self.slots.decide(number, accept, cycle)
@@ -795,10 +824,10 @@ class Slice:
         if changed:
             self.log["slot_change"].append(cycle)
         if missed:
-            self.missed_count = saturating_add(self.missed_count, missed)
+            self.counters[SLICE_MISSED_COUNT].add(cycle, missed)
             self.log["missed"].append(cycle)
         if unknown:
-            self.unknown_count = saturating_add(self.unknown_count)
+            self.counters[SLICE_UNKNOWN_COUNT].add(cycle)
             self.log["unknown"].append(cycle)
             if missed:
                 self.log["unknown_rejects_older"].append((cycle, number))
@@ -813,7 +842,8 @@ class Slice:
 
     @property
     def evt_full(self):
-        return self.slots.free_slot() is None
+        """evt_full at the port in the cycle just run, which shows the slots of three cycles before."""
+        return self.full_seen[0]
 
 
 def lookahead_pairs(framings, cycle):
@@ -1028,6 +1058,7 @@ TARGET_ALL_SLICES = 7
 TARGET_DATA_BYTES = {0: 1, 1: 1, 2: 1, 3: 1, 4: 1, 5: 4, 6: 2, 7: 1}
 TARGET_SIZE = {0: 128, 1: 128, 2: 128, 3: 128, 4: 256, 5: 512, 6: 256, 7: 128}
 TABLE_QUEUE = 4
+REPLY_LIMIT = 4
 
 
 def reply_header(target, address):
@@ -1035,6 +1066,11 @@ def reply_header(target, address):
 
 
 CORE_RELEASE_CYCLES = 3
+
+# The RTL issues a trigger word 34 to 48 cycles after the event's last sample (the bench's figure, whose
+# limit is 50), while the model issues it at once. A core reset drops the words it catches in flight.
+TRIGGER_LATENCY_MIN = 34
+TRIGGER_LATENCY_MAX = 50
 
 
 def abort_word(core_reset, link_reset):
@@ -1138,6 +1174,7 @@ class Top:
         self.geometry = {}
         self.likelihood = {}
         self.trg_words = []
+        self.trg_cycles = []
         self.ro_words = []
         self.log = defaultdict(list)
         self.link_edge = 0
@@ -1272,6 +1309,19 @@ class Top:
             return
         target = packet.target
         in_range = packet.address < TARGET_SIZE[target]
+        if packet.kind == "read":
+            table = target in (TARGET_GEOMETRY, TARGET_LIKELIHOOD)
+            if table and in_range and len(self.table_queue) >= TABLE_QUEUE:
+                self.table_drop_count = saturating_add(self.table_drop_count)
+                return
+
+            # A read that finds every reply entry taken is not carried out
+            held = self.replies_held()
+            self.log["reply_check"].append((cycle, held))
+            if held >= REPLY_LIMIT:
+                self.cmd_error_count = saturating_add(self.cmd_error_count)
+                self.log["reply_full"].append(cycle)
+                return
         if packet.kind == "write":
             if not in_range:
                 return
@@ -1295,6 +1345,11 @@ class Top:
             self.log["top_read"].append((cycle, packet.address))
         else:
             self.table_access(packet, cycle)
+
+    def replies_held(self):
+        """Replies not yet gone to the link, counting those still waiting for their data."""
+        table_reads = sum(1 for packet in self.table_queue if packet.kind == "read")
+        return len(self.replies) + len(self.pending_slice_reads) + table_reads + int(bool(self.merger_reply))
 
     def table_access(self, packet, cycle):
         if len(self.table_queue) >= TABLE_QUEUE:
@@ -1362,8 +1417,17 @@ class Top:
                     self.log["table_unwritten"].append((cycle, name, address))
             self.log["trigger"].append((cycle, self.event_count, reads))
             self.trg_words.append(word)
+            self.trg_cycles.append(cycle)
             self.event_count = (self.event_count + 1) & 0xFF
             self.matcher_busy.update(range(cycle, cycle + 8))
+
+    def drop_trigger_words(self, cycle):
+        while self.trg_cycles and cycle - self.trg_cycles[-1] < TRIGGER_LATENCY_MIN:
+            self.log["trigger_dropped"].append((self.trg_cycles.pop(), self.trg_words.pop()))
+            self.log["matcher_registers"].pop()
+        for issued in self.trg_cycles:
+            if cycle - issued <= TRIGGER_LATENCY_MAX:
+                self.log["trigger_reset"].append((issued, cycle))
 
     # Readout merger
 
@@ -1388,6 +1452,7 @@ class Top:
                 last, word = self.merger_reply.pop(0)
                 self.push(cycle, last, word, "reply")
                 if last:
+                    self.log["reply_leave"].append(cycle)
                     self.record_dropping = False
             return ready
         if self.merger_slice is not None and (space or self.record_dropping):
@@ -1434,6 +1499,7 @@ class Top:
                 self.log["core_reset"].append(cycle)
                 if self.replies or self.merger_reply or self.pending_slice_reads:
                     self.log["reset_replies"].append(cycle)
+                self.drop_trigger_words(cycle)
                 self.drop_record()
             self.in_reset = True
             self.abort_core = True
@@ -1526,6 +1592,19 @@ def top_hazards(model, exact_readout, margin=HAZARD_MARGIN, record_margin=150):
             problems.append(f"reply at {cycle} just before a reset")
     for cycle in log["reset_replies"]:
         problems.append(f"core reset at {cycle} while a reply waits")
+
+    # The RTL frees a reply entry a few cycles away from the model, so a read that meets the limit
+    # near a reply's departure could be taken either way
+    leaves = log["reply_leave"]
+    for cycle, held in log["reply_check"]:
+        before = len([c for c in leaves if cycle - margin < c < cycle])
+        after = len([c for c in leaves if cycle <= c < cycle + margin])
+        if held - after < REPLY_LIMIT <= held + before:
+            problems.append(f"read at {cycle} finds {held} replies held while a reply leaves")
+
+    for issued, reset in log["trigger_reset"]:
+        problems.append(f"core reset at {reset} may or may not catch the trigger word of the event that "
+                        f"closed at {issued}")
 
     if exact_readout:
         edges = [c for c, _n in log["record_start"]] + [c for c, _n in log["record_end"]]

@@ -338,10 +338,34 @@ def test_packet_lengths_and_headers():
 def test_slice_cfg_read_four_cycles_later_and_clear_on_read():
     cycles = [tkp.SliceCycle() for _ in range(12)]
     cycles[1] = tkp.SliceCycle(smp_valid=1, smp_bin=3, smp_pad=4)
-    cycles[2] = tkp.SliceCycle(cfg_valid=1, cfg_data=tkp.SLICE_TAG_ERRORS)
-    cycles[4] = tkp.SliceCycle(cfg_valid=1, cfg_data=tkp.SLICE_TAG_ERRORS)
+    cycles[3] = tkp.SliceCycle(cfg_valid=1, cfg_data=tkp.SLICE_TAG_ERRORS)
+    cycles[5] = tkp.SliceCycle(cfg_valid=1, cfg_data=tkp.SLICE_TAG_ERRORS)
     model = tkp.run_slice(cycles)
     assert model.cfg_bytes == [1, 0]
+
+
+def test_clear_on_read_keeps_the_latest_causes():
+    # A tag error one cycle before the read byte, and a decision for no waiting event two cycles
+    # before it, count towards the next read; one cycle earlier they count in this one
+    cycles = [tkp.SliceCycle() for _ in range(80)]
+    for stray in (1, 10):
+        cycles[stray] = tkp.SliceCycle(smp_valid=1, smp_bin=3, smp_pad=4)
+    for decision in (30, 40):
+        cycles[decision] = tkp.SliceCycle(evt_valid=1, evt_number=9)
+    reads = {3: tkp.SLICE_TAG_ERRORS, 11: tkp.SLICE_TAG_ERRORS, 20: tkp.SLICE_TAG_ERRORS,
+             33: tkp.SLICE_UNKNOWN_COUNT, 42: tkp.SLICE_UNKNOWN_COUNT, 50: tkp.SLICE_UNKNOWN_COUNT}
+    for cycle, address in reads.items():
+        cycles[cycle].cfg_valid = 1
+        cycles[cycle].cfg_data = address
+    model = tkp.run_slice(cycles)
+    assert model.cfg_bytes == [1, 0, 1, 1, 0, 1]
+
+    # Saturation applies to what the read returns and to what it keeps
+    count = tkp.ClearOnReadCount(keep=2)
+    for cycle in range(300):
+        count.add(cycle)
+    assert count.read(301) == 255
+    assert count.read(400) == 1
 
 
 def event_cycles(first, gap_at=None, gap=0, length=None):
@@ -547,3 +571,93 @@ def test_handover_track_moves_when_it_starts_from_old_sums():
             polluted.n -= 1
             assert tkp.fit_line(track.sums, 10).slope == 0
             assert tkp.fit_line(polluted, 10).fine_slope >> 7 <= -1
+
+
+# Event slots seen on evt_full
+
+def test_evt_full_shows_the_slots_three_cycles_late():
+    cycles, closes = back_to_back(4, tail=100)
+    fourth = closes[2] + 1
+    reject = closes[3] + 30
+    cycles[reject] = tkp.SliceCycle(evt_valid=1, evt_accept=0, evt_number=3)
+    model = tkp.Slice(fit_entries=8)
+    framings = tkp.frame_samples(cycles)
+    full = []
+    for index, inputs in enumerate(cycles):
+        model.cycle(index, inputs, framings[index], tkp.lookahead_pairs(framings, index))
+        full.append(model.evt_full)
+    rises = [c for c in range(1, len(full)) if full[c] and not full[c - 1]]
+    falls = [c for c in range(1, len(full)) if full[c - 1] and not full[c]]
+    assert rises == [fourth + tkp.EVT_FULL_DELAY]
+    assert falls == [reject + tkp.EVT_FULL_DELAY]
+
+
+# Reply entries of the decoder
+
+def test_read_with_four_replies_held_is_dropped():
+    # The link stays in reset, so no reply leaves. The fifth read and a read of cmd_error_count
+    # find four replies held and are dropped, and the counter is not cleared by the second.
+    stim = gen_cases.TopStimulus()
+    stim.reset_low.update(range(0, 6))
+    stim.link_reset_low.update(range(0, 400))
+    cycle = stim.sequence(20, [("read", tkp.TARGET_TOP, tkp.TOP_WINDOW)] * 5
+                          + [("read", tkp.TARGET_TOP, tkp.TOP_CMD_ERROR_COUNT)])
+    assert cycle < 300
+    stim.sequence(600, [("read", tkp.TARGET_TOP, tkp.TOP_CMD_ERROR_COUNT)] * 2)
+    stim.idle(700)
+    cycles, links = stim.build()
+    model = tkp.run_top(cycles, links, fit_entries=8, tail_cycles=500)
+    data = [word for last, word, kind in model.ro_words if kind == "reply" and last]
+    assert data == [32] * 4 + [2, 0]
+    assert len(model.log["reply_full"]) == 2
+    assert tkp.top_hazards(model, exact_readout=True) == []
+
+
+def test_table_read_with_both_queues_full_counts_as_a_table_drop():
+    top = tkp.Top(fit_entries=8)
+    top.table_queue = [tkp.Packet("write", tkp.TARGET_GEOMETRY, address, 0) for address in range(4)]
+    top.replies = [(0, tkp.TARGET_TOP, 0, 32)] * 4
+    top.execute(tkp.Packet("read", tkp.TARGET_LIKELIHOOD, 3), cycle=10)
+    assert (top.cmd_error_count, top.table_drop_count) == (0, 1)
+    top.table_queue = []
+    top.execute(tkp.Packet("read", tkp.TARGET_LIKELIHOOD, 3), cycle=20)
+    assert (top.cmd_error_count, top.table_drop_count) == (1, 1)
+    assert top.table_queue == []
+
+
+def test_reply_leaving_near_a_full_read_is_a_hazard():
+    model = tkp.Top(fit_entries=8)
+    model.log["core_reset"].append(0)
+    model.log["reply_check"].append((100, 4))
+    model.log["reply_leave"].append(110)
+    assert any("replies held" in problem for problem in tkp.top_hazards(model, exact_readout=True))
+    model.log["reply_leave"] = [90]
+    model.log["reply_check"] = [(100, 3)]
+    assert any("replies held" in problem for problem in tkp.top_hazards(model, exact_readout=True))
+    model.log["reply_check"] = [(100, 2)]
+    assert tkp.top_hazards(model, exact_readout=True) == []
+
+
+# Trigger words at a core reset
+
+def test_core_reset_drops_trigger_words_in_flight():
+    empty = [[0] * tkp.PADS for _ in range(tkp.BINS)]
+    outcomes = {}
+    for delay in (10, tkp.TRIGGER_LATENCY_MIN, tkp.TRIGGER_LATENCY_MAX, tkp.TRIGGER_LATENCY_MAX + 1):
+        stim = gen_cases.TopStimulus()
+        stim.reset_low.update(range(0, 6))
+        stim.link_reset_low.update(range(0, 5))
+        stim.cursor = 20
+        number = stim.event([empty] * 4)
+        stim.reset_low.update(range(stim.closes[number] + delay, stim.closes[number] + delay + 4))
+        stim.idle(delay + 100)
+        cycles, links = stim.build()
+        model = tkp.run_top(cycles, links, fit_entries=8, tail_cycles=200)
+        hazard = any("trigger word" in problem for problem in tkp.top_hazards(model, exact_readout=False))
+        outcomes[delay] = (model.trg_words, hazard)
+
+    # Within the shortest latency the word is dropped; up to the longest it may come or not
+    assert outcomes[10] == ([], False)
+    assert outcomes[tkp.TRIGGER_LATENCY_MIN] == ([0], True)
+    assert outcomes[tkp.TRIGGER_LATENCY_MAX] == ([0], True)
+    assert outcomes[tkp.TRIGGER_LATENCY_MAX + 1] == ([0], False)
