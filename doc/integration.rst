@@ -334,31 +334,3 @@ With ``scan_en`` timed there, its paths from one clock's launch into the other c
 the SE pins of both domains to the crossings' bounds, where the 40 ns bound through ``scan_en``
 takes them. The maximum delays and the hold false paths each count every one of them. The
 script's sum is the same.
-
-Release 1.1: the changed top
-----------------------------
-
-Release 1.1 changes metal and via layers of ``tkp_top`` only, so the outline, the pins, the
-abstract's obstructions and every placed cell stay those of release 1.0.1, and the slices are the
-same GDS. For the chip team two things change. Register 1 now holds ``layer_mask`` in bits [7:4]
-(interface document, Top registers), and scan chain 18 is four flops longer (1,348 in place of
-1,344), since the mask flops were stitched in after ``min_layers[0]``. Test patterns must be made
-again from the changed top's netlist. The other 19 chains are unchanged.
-
-The timing of the changed top matches release 1.0.1 within a picosecond (run R25, final timing
-reports of ``build/tkp_top_mask``):
-
-============  ==============  ==============  ==============  ==============
-Mode          Setup, slow     Hold, slow      Setup, fast     Hold, fast
-============  ==============  ==============  ==============  ==============
-functional    +0.087 ns       +0.196 ns       +3.040 ns       +0.082 ns
-shift         +0.480 ns       +0.196 ns       +5.037 ns       +0.073 ns
-============  ==============  ==============  ==============  ==============
-
-The new gates sit on the matcher's lookup path. Their worst setup slack is +0.542 ns at the slow
-corner, at layer 3's gate, where the same net had +0.789 ns in release 1.0.1. The mask flops are
-quasi-static and have at least +1.2 ns. The changed top's views, built by ``make
-build/tkp_top_mask/views/final.stamp`` on R25's build, keep the base top's abstract byte for byte,
-and its slow Liberty view differs from the base top's by at most 0.91 ps and 0.1 fF (for example an
-input capacitance of 0.1412 pF against 0.1411 pF). ``make handoff`` still builds the hand-off
-folders and checklists of the two base levels only.
