@@ -107,17 +107,17 @@ $(BUILD)/tkp_top/6_6_sizing.odb: $(BUILD)/tkp_top/6_5_reroute.odb flow/scripts/e
 	$(call stage,6_6_sizing,env STAGE_INPUT=6_5_reroute.odb $(OPENROAD) flow/scripts/eco_sizing.tcl)
 	$(call stage,6_6_sizing_route,env STAGE_INPUT=6_6_sizing_repaired.odb STAGE_OUTPUT=6_6_sizing $(OPENROAD) flow/scripts/eco_route.tcl)
 
-# A delay cell in front of each slice's rst_n pin, where flat timing read less hold than the
-# slice's timing view gives the top (run R26)
-$(BUILD)/tkp_top/6_7_reset_hold.odb: $(BUILD)/tkp_top/6_6_sizing.odb flow/scripts/eco_reset_hold.tcl $(ECO_SCRIPTS)
-	$(call stage,6_7_reset_hold,env STAGE_INPUT=6_6_sizing.odb $(OPENROAD) flow/scripts/eco_reset_hold.tcl)
-	$(call stage,6_7_reset_hold_route,env STAGE_INPUT=6_7_reset_hold_repaired.odb STAGE_OUTPUT=6_7_reset_hold $(OPENROAD) flow/scripts/eco_route.tcl)
+# Last round: a delay cell in front of each slice's rst_n pin, where flat timing read less hold than
+# the slice's timing view gives the top, and the loads of the extracted wires (run R26)
+$(BUILD)/tkp_top/6_7_last.odb: $(BUILD)/tkp_top/6_6_sizing.odb flow/scripts/eco_last.tcl $(ECO_SCRIPTS)
+	$(call stage,6_7_last,env STAGE_INPUT=6_6_sizing.odb $(OPENROAD) flow/scripts/eco_last.tcl)
+	$(call stage,6_7_last_route,env STAGE_INPUT=6_7_last_repaired.odb STAGE_OUTPUT=6_7_last $(OPENROAD) flow/scripts/eco_route.tcl)
 
-$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_7_reset_hold.odb
-$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_7_reset_hold.odb
+$(BUILD)/tkp_top/7_1_fill.odb: ROUTED := 6_7_last.odb
+$(BUILD)/tkp_top/7_1_fill.odb: $(BUILD)/tkp_top/6_7_last.odb
 
 .PHONY: patch-tkp_top
-patch-tkp_top: $(BUILD)/tkp_top/6_7_reset_hold.odb
+patch-tkp_top: $(BUILD)/tkp_top/6_7_last.odb
 
 # The slice's SPICE netlist, against which LVS of the top compares each slice
 $(BUILD)/tkp_slice/6_final.cdl: $(BUILD)/tkp_slice/6_final.odb flow/scripts/cdl.tcl

@@ -451,10 +451,10 @@ In the top:
   from the fifth cycle after event_end, once a hit of the new event has passed the sum register,
   and hold_load has marked the entry stale in the fourth, so a hit of entry 0 takes none of the
   entry's sums with either value.
-* 22 (main draw), ``tkp_tracklet_collector`` line 39, word_data never reset. The matcher reads a
+* 21 (main draw), ``tkp_tracklet_collector`` line 39, word_data never reset. The matcher reads a
   layer's word only while its word_valid is high. word_valid is reset and is set only at an edge
   that also loads word_data, so a word kept through a reset is replaced before it is read.
-* 24 (main draw), ``tkp_sram_512x32`` line 15, the clock at A_CLK of event buffer 0 of slice 0
+* 23 (main draw), ``tkp_sram_512x32`` line 15, the clock at A_CLK of event buffer 0 of slice 0
   inverted. This is slice mutant 11 in another instance, with the same reason. The top's core
   reset is asserted asynchronously, so the extra write at a reset can happen here too, and it is
   overwritten in the same way.
@@ -464,7 +464,7 @@ In the top:
   takes the result of a port-A read (by the projection of a lookup, or by the reply of a table
   read three cycles after the access is taken), and a write taken in the next cycle reaches it
   one edge later.
-* 103 (control draw), ``tkp_matcher`` line 302, table_b_enable never reset. The flop then keeps
+* 103 (control draw), ``tkp_matcher`` line 306, table_b_enable never reset. The flop then keeps
   its value after a core reset falls only until the next clock edge, where it loads lookup_b,
   which is 0 in reset because pending and word_valid are reset. The port-B read of address 0 that
   this may add changes only the port-B read data registers, which only the projection stage of a

@@ -1,4 +1,5 @@
-# Reset round on the top's rerouted database: a delay cell in front of each slice's rst_n pin
+# Last round on the top's rerouted database: a delay cell in front of each slice's rst_n pin, and the
+# loads of the extracted wires
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/corner_rc.tcl
@@ -61,10 +62,49 @@ foreach slice $slices {
 }
 report_slack delayed
 
+# Loads on the extracted wires
+# The sizing round keeps every net in place, so a net that the patch round's reroute made longer
+# stays as it came out: a sg13g2_buf_1 drove 318.7 fF against its 300 fF limit at the slow corner
+# (run R26). repair_design judges estimated wires and saw nothing there, so each driver that the
+# extraction puts over its limit takes the next size of its own cell, and its net stays in place.
+proc load_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators -max_count 100
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [load_violators]
+  if {![llength $pins]} break
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
+    foreach bigger {2 4 8 16} {
+      set candidate [$db findMaster $family$bigger]
+      if {$bigger > $size && $candidate ne "NULL"} {
+        $inst swapMaster $candidate
+        puts "loads: $pin, $master to $family$bigger"
+        break
+      }
+    }
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+report_slack loaded
+
 legalize_changed $block $before
 clear_changed_nets $block $before $connections
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
-global_route -end_incremental -congestion_report_file $reports/6_7_reset_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_7_last_congestion.rpt
 
 # Detailed routing follows in a session of its own, on the database as written here.
-write_db $::env(LEVEL_DIR)/6_7_reset_hold_repaired.odb
+write_db $::env(LEVEL_DIR)/6_7_last_repaired.odb
