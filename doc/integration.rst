@@ -4,8 +4,11 @@ Integration notes
 These notes are for the engineer who places ``tkp_top`` in the chip, between the ADC block along
 its north edge and the serializer along its south edge. The formats and registers are in the
 interface document (Spurwing-TKP interface) and the views that come with the level in the hand-off
-document (Hand-off to chip integration). Every figure below comes from the final database of run
-R22 (commit 1b21bd4, the flow of release 1.0.1) unless it names another run. The pins, clocks and
+document (Hand-off to chip integration). The clock arrivals, the exception counts and the chain
+lengths below come from the final database of run R27 (commit 830f565). The other figures come
+from run R22's (commit 1b21bd4, the flow of release 1.0.1) unless they name a run, and were not
+measured again on R27: the pins and outline, which the same scripts place from the same ports,
+the scan_en delays and the content of the GDS. The pins, clocks and
 exceptions were printed by ``flow/scripts/integration_figures.tcl``, and the delays of scan_en by
 ``flow/scripts/scan_enable_delay.tcl``, one corner a session:
 
@@ -144,15 +147,15 @@ its own tree inside (its timing views carry it).
 ======================  ==================  ==================  ==================
 Sinks (min to max, ns)  slow                typical             fast
 ======================  ==================  ==================  ==================
-clk, top registers      1.723 to 4.318      1.132 to 2.757       0.786 to 1.914
-clk, tables             3.352 to 3.708      2.108 to 2.332       1.444 to 1.598
-clk, slices' clk pins   1.566 to 2.316      1.029 to 1.470       0.716 to 1.000
-link_clk, registers     0.513 to 0.589      0.324 to 0.373       0.214 to 0.249
+clk, top registers      1.707 to 4.507      1.129 to 2.893       0.791 to 2.022
+clk, tables             3.498 to 3.871      2.202 to 2.438       1.513 to 1.675
+clk, slices' clk pins   1.557 to 2.276      1.031 to 1.449       0.723 to 0.990
+link_clk, registers     0.613 to 0.698      0.386 to 0.443       0.247 to 0.288
 ======================  ==================  ==================  ==================
 
-The top's own registers spread over 2.6 ns at the slow corner. The earliest is a reset
+The top's own registers spread over 2.8 ns at the slow corner (run R27). The earliest is a reset
 distribution register in the bus strip, which takes the clock from the branch of its slice, and
-the latest a register of the matcher's stores in the center strip. Timing is closed on this tree,
+the latest a projection register of the group finder in the center strip. Timing is closed on this tree,
 so the spread asks nothing of the chip beyond the budgets below.
 
 Port budgets
@@ -196,7 +199,9 @@ Each asserts at once. The release passes a two-stage synchronizer in its own dom
 reset then one distribution register for each slice and one for the top's logic, so the whole
 core leaves reset on the third clk edge after ``rst_n`` rises and the link domain on the second
 link_clk edge after ``link_rst_n`` rises. In the functional SDC each reset need only reach its
-synchronizer within one period, with no hold check.
+synchronizer within one period, with no hold check. Each reset must be held low for at least two
+cycles of its own clock, so that the other domain's side of the readout FIFO sees it, and
+``link_clk`` may be stopped while ``link_rst_n`` is held low.
 
 =================  =======================================  =======================================
 Port               ``rst_n`` low alone                      ``link_rst_n`` low alone
@@ -227,15 +232,15 @@ Scan
 
 Full scan with muxed scan flops in 20 chains. Chains never mix clocks and never end on a
 synchronizer's first stage, and spare flops are in no chain. check-scan shifted through all 20
-chains of the routed top with its slices' netlists in R22.
+chains of the routed top with its slices' netlists in R27.
 
 ==========  ======================  ========  ======================
 Chains      Flops                   Clock     Length (flops)
 ==========  ======================  ========  ======================
-0 to 3      slice 0                 clk       1,632, 1,632, 1,632, 1,629
+0 to 3      slice 0                 clk       1,642 each
 4 to 15     slices 1 to 3           clk       the same, four a slice
-16 to 18    the top's core domain   clk       1,344 each
-19          the top's link domain   link_clk  58
+16 to 18    the top's core domain   clk       1,345, 1,345, 1,344
+19          the top's link domain   link_clk  66
 ==========  ======================  ========  ======================
 
 In shift, ``test_mode`` is 1 and both clocks run at 40 ns. ``scan_en`` is timed as data: the
@@ -309,24 +314,24 @@ Exception                                                                 Functi
 ========================================================================  ==========  ==========
 ``set_case_analysis`` on ``test_mode``                                    constant    constant
 ``set_case_analysis`` on ``scan_en``                                      constant    --
-``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          58
+``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          66
 clk to link_clk
-``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          4,044
+``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          4,046
 link_clk to clk
-``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``     4           4,037
-``set_false_path -hold -from [get_ports rst_n]``                          4           4,037
-``set_max_delay 8.0 -ignore_clock_latency -from [get_ports link_rst_n]``  3           58
-``set_false_path -hold -from [get_ports link_rst_n]``                     3           58
+``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``     4           3,511
+``set_false_path -hold -from [get_ports rst_n]``                          4           3,511
+``set_max_delay 8.0 -ignore_clock_latency -from [get_ports link_rst_n]``  3           67
+``set_false_path -hold -from [get_ports link_rst_n]``                     3           67
 ``set_false_path -from [get_ports {scan_in[*]}]``                         20          --
 ``set_false_path -to [get_ports {scan_out[*]}]``                          20          --
-``set_max_delay 8.0 -ignore_clock_latency``, clk to link_clk              40          98
-``set_max_delay 8.0 -ignore_clock_latency``, link_clk to clk              8           4,052
-``set_false_path -hold``, clk to link_clk                                 40          98
-``set_false_path -hold``, link_clk to clk                                 8           4,052
-total                                                                     150         20,592
+``set_max_delay 8.0 -ignore_clock_latency``, clk to link_clk              39          105
+``set_max_delay 8.0 -ignore_clock_latency``, link_clk to clk              7           4,053
+``set_false_path -hold``, clk to link_clk                                 39          105
+``set_false_path -hold``, link_clk to clk                                 7           4,053
+total                                                                     146         19,584
 ========================================================================  ==========  ==========
 
-The sign-off command records 20,742 excepted endpoints over both modes for the top and none
+The sign-off command records 19,730 excepted endpoints over both modes for the top (run R27) and none
 for the slice, whose SDCs hold only constants. Almost all of the top's come from the shift mode,
 where ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` reaches the reset pin of
 every core register of the top and each slice's ``rst_n``, and ``link_rst_n`` every link register.

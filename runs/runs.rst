@@ -499,3 +499,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 634,514
+   * - `R26 <r26_repairs.rst>`_
+     - tkp_slice
+     - 36158db
+     - ``make signoff`` of 303b281 from an empty build folder after the three RTL repairs: SIGNOFF PASS, recorded
+     - +0.061
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 967,111
+   * - `R26 <r26_repairs.rst>`_
+     - tkp_top
+     - 36158db (layer mask in the RTL)
+     - the same run: SIGNOFF FAIL on electrical (one buffer at 318.7 fF against 300); check-flat failed fast hold (-0.027 at slice 0's reset); the other checks passed
+     - +0.112
+     - 0
+     - +0.051 (fast); flat -0.027 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 630,330
