@@ -5,10 +5,11 @@ These notes are for the engineer who places ``tkp_top`` in the chip, between the
 its north edge and the serializer along its south edge. The formats and registers are in the
 interface document (Spurwing-TKP interface) and the views that come with the level in the hand-off
 document (Hand-off to chip integration). The clock arrivals, the exception counts and the chain
-lengths below come from the final database of run R27 (commit 830f565). The other figures come
+lengths, the supply drop, flat timing, decap and spares below come from the final database of run
+R27 (commit 830f565). The other figures come
 from run R22's (commit 1b21bd4, the flow of release 1.0.1) unless they name a run, and were not
 measured again on R27: the pins and outline, which the same scripts place from the same ports,
-the scan_en delays and the content of the GDS. The pins, clocks and
+the scan_en delays, the fill and the antenna diodes. The pins, clocks and
 exceptions were printed by ``flow/scripts/integration_figures.tcl``, and the delays of scan_en by
 ``flow/scripts/scan_enable_delay.tcl``, one corner a session:
 
@@ -96,12 +97,12 @@ the supply at five taps on every strap, at x = 762.99, 2,288.98, 3,814.96, 5,340
 =====  ===============  =====  ==========================================
 Net    Worst drop       Limit  Where
 =====  ===============  =====  ==========================================
-VDD    0.078%, 0.93 mV  1.0%   hold buffer at (3,859.4, 729.9) um
-VSS    0.089%, 1.07 mV  1.0%   clock buffer at (3,306.5, 416.2) um
+VDD    0.077%, 0.93 mV  1.0%   hold buffer at (4,943.7, 71.5) um
+VSS    0.075%, 0.90 mV  1.0%   clock buffer at (3,306.5, 400.3) um
 =====  ===============  =====  ==========================================
 
-The drop is taken at the workload's 251.4 mW (typical corner), with each slice a load of its own
-run's 52.2 mW.
+The drop is taken at the workload's 247.6 mW (typical corner), with each slice a load of its own
+run's 52.3 mW (run R27).
 
 The specification's 2% at the peak draw is already divided, 1.0% to the top and 0.6% to each
 slice, so the chip's own grid up to the taps must be budgeted apart. TopMetal2 is the kit's top
@@ -187,7 +188,7 @@ An input budget of 3.3 ns means that the data must be at the pin at most 3.3 ns 
 edge has reached the top's registers, and a minimum of 0 that it must not change before that.
 The flow repairs the command, sample and scan inputs for hold as if their data came 0.25 ns
 sooner, because flat, with the slices' registers in the mean, the reference comes up to 0.175 ns
-earlier. Flat timing across the hierarchy passed in R22 (setup +0.087 ns at the slow corner, hold +0.012 ns at the fast corner). A chip driver weaker than
+earlier. Flat timing across the hierarchy passed in R27 (setup +0.076 ns at the slow corner, hold +0.018 ns at the fast corner). A chip driver weaker than
 sg13g2_buf_2 or a load above 20 fF needs the top's timing checked again with its own values.
 
 Resets
@@ -276,9 +277,10 @@ metal fill                       522,553 shapes on Metal1 to TopMetal2 at the to
                                  slices' outlines (each slice holds its own)
 TopMetal2 fill in each slice     8 um bands between the top's straps, about 30% of the slice (R14)
 Activ and GatPoly fill           tiles everywhere outside cells and macros, up to the outline
-decap                            5.43% of the standard-cell area at the top, 5.47% in each slice
-spare cells                      2.46% of the top's instances, every cell within 112.7 um
-                                 of one; 1.64% in each slice, within 106.8 um
+decap                            5.43% of the standard-cell area at the top, 5.42% in each slice
+                                 (R27)
+spare cells                      2.42% of the top's instances, every cell within 109.8 um
+                                 of one; 1.64% in each slice, within 104.6 um (R27)
 antenna diodes                   a diode beside every SRAM input that logic drives (92 at the top,
                                  102 in each slice), and those of the router's antenna rounds
 ===============================  =================================================================

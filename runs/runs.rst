@@ -519,3 +519,23 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 630,330
+   * - `R27 <r27_last_round.rst>`_
+     - tkp_slice
+     - 36158db
+     - ``make signoff`` of 830f565 on a copy of R26's build: R26's slice signed off again with the repairs' tests, SIGNOFF PASS, recorded
+     - +0.061
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 967,111
+   * - `R27 <r27_last_round.rst>`_
+     - tkp_top
+     - 36158db (layer mask in the RTL)
+     - the same run, after the last round (delay cells at the slices' rst_n pins, one buffer upsized): SIGNOFF PASS, recorded; every project check passing
+     - +0.111
+     - 0
+     - +0.047 (fast); flat +0.018 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 630,413

@@ -10,7 +10,7 @@ readout link on its own clock.
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed and filled top of run R20 (release 1.0): four slices in a row, the center strip with the geometry
+The routed and filled top of run R27: four slices in a row, the center strip with the geometry
 table at the north edge and the likelihood table in its middle. The slice's own layout is in
 [R14](runs/r14_slice_tm2_fill.rst).
 
@@ -22,91 +22,87 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-**Release 1.0.1 is commit 644b890**, signed off by run [R24](runs/r24_release.rst): one
-`make signoff RELEASE=1` of that commit in a fresh clone with an empty build folder, which gave
-SIGNOFF PASS at both levels in the release mode, with every project check passing, in 2 hours
-and 45 minutes. It times scan_en in the shift mode at both levels, gives every supply strap of
-both abstracts whole as a pin, and writes down why each surviving mutant cannot be seen at the
-ports (specification, Verification). Its flow, constraints and sign-off configuration are those
-of f19cb02, which run [R23](runs/r23_release.rst) had signed off in a split run. `make handoff
-RUN=R24` built every view, and the checklists give 30 of 30 targets met for the slice and 35 of
-35 for the top (kept in runs/). The record comes from run [R22](runs/r22_scan_enable.rst), and
-R24's figures equal it. Release 1.0 (commit 9e9b431, run [R21](runs/r21_release.rst)) stays
-buildable from its commit.
+The design was laid out again after three repairs of the RTL, with the layer mask now in the top's
+RTL (review rows F1 to F3 and E1). The readout queue keeps an accepted event without data while
+fewer than eight events wait, the header's nodata_count counts its own event and the accepts that
+got no part, and each side of the crossing FIFO clears itself on its own clock edges when the
+other domain is reset. Register 1 holds the layer mask in bits [7:4] as before.
 
-Known weak points of release 1.0.1, each with its figure from R22:
+**Head: SIGNOFF PASS at both levels, not yet from an empty folder.** Run [R26](runs/r26_repairs.rst), `make signoff` of 303b281 in
+a fresh clone with an empty build folder, gave SIGNOFF PASS for the slice. The top failed the
+electrical check on one buffer (318.7 fF against 300 fF), and check-flat missed hold at the fast
+corner by 27 ps at slice 0's reset. A last round on the top's routed database (stage `6_7_last`)
+mends both. Run [R27](runs/r27_last_round.rst), `make signoff` of 830f565 on a copy of R26's build,
+ran that round's stages and everything after them, signed off both levels again and ran every
+project check: SIGNOFF PASS at both levels, and check-scan, check-reset, check-layout, check-flat and check-antenna all passing. The figures below come from R27 unless they name another run. A single
+`make signoff` of the head from an empty folder has not run yet, so no release is named for it.
 
-- The slice's fast hold is +0.009 ns at event buffer 1's A_DIN[4], 3.9 ps below release 1.0, and
-  the flat fast hold +0.012 ns (1.0: +0.016), since the scan_en tree's new repair moved that
-  corner of the slice. No fix was tried.
-- The top's setup margin is +0.087 ns, on the group finder's in_window paths, which have limited
-  the top since R11.
-- The top's detailed routing still needs antenna rounds after the first route.
+Release 1.0.1 stays named as commit 644b890, signed off by run [R24](runs/r24_release.rst) in one
+`make signoff RELEASE=1` from an empty folder, and buildable from its commit. Its RTL has the three
+faults of rows F1 to F3. The layer mask was first made as a metal-only ECO of release 1.0.1 on its
+spare cells, built and signed off in run [R25](runs/r25_layer_mask.rst) and never released. That
+ECO's stage, patches, checks and sign-off file stay in `eco/`, outside `make signoff` and
+`make ci`, and run at commit 37eae98.
+
+Known weak points, each with its figure from R27:
+
+- The slice's setup margin is +0.061 ns, on `rd_ready` to the readout FIFO's count behind the
+  port's 6.0 ns input budget (R22: +0.145 ns on another path).
+- The top's worst load is 299.5 fF against its 300 fF limit, at a likelihood table read register.
+- Flat hold at the fast corner is +0.018 ns. The top's hold at each slice's rst_n pin is held to
+  0.2 ns by the last round, since the slice's timing view reads that pin more kindly than flat
+  timing does (R26).
+- The crossing FIFO's wait of eight link_clk cycles after a reset barely shows at the FIFO's
+  ports: in the unit testbench a copy that waits seven cycles passes, and one with no wait failed
+  once in 400 resets.
+- No bench checks `evt_full`, and the model's hazard margins keep every case away from the rules
+  that the RTL's few-cycle latencies decide: a read near a count, an accept without data near a
+  part's start, four replies held near a departure, a core reset 34 to 50 cycles after an event's
+  last sample. Those rules rest on reading the RTL and on scratch cases that were run once.
 - The raw resets' crossings and the reset distribution registers in the shift mode are listed
   with reasons, not proved (signoff/tkp_top.toml).
-- A core reset in the cycles between an event's end and its trigger word drops that word in the
-  RTL while the model still issues it, and no case puts a reset there, so the bench does not
-  check that window.
 - Power and drop rest on the typical corner and on the SRAMs' abstract power data, and are
   estimates (doc/handoff.rst).
+- Scan chains changed length: each slice's four chains are 1,642 flops and the top's 1,345, 1,345,
+  1,344 and 66, so the test patterns of release 1.0.1 do not fit.
 
-Release 1.1, a layer mask that takes any of the four layers out of matching, is made as a
-metal-only ECO of the released top on its spare cells (specification, Release 1.1: layer mask).
-It is built and signed off but not released. The RTL, model and bench changes are patches in
-`eco/`, applied to a copy of the sources, and the change is drawn on the released top's final
-database by `eco/layer_mask.py` with 23 spares, routed without diodes and filled again. Run
-[R25](runs/r25_layer_mask.rst) (commit eed388b, on R24's released database) built the changed top
-and gave SIGNOFF PASS for it (`signoff/tkp_top_mask.toml`, recorded): equivalence with the
-patched RTL's synthesis, the frozen check (base layers, placement, pins, ports and outline
-unchanged, no cell added, moved or removed, 84 nets rerouted), setup +0.087 ns and hold
-+0.073 ns as in 1.0.1, and mutants 26 of 30 and 19 of 20 with 1.0.1's five survivors. Every
-project check passed on the changed top's own files. Open for release 1.1:
-
-- `make signoff` of all three levels from an empty folder has not run as one piece (R25 built
-  the changed top on R24's build), so no commit is named as release 1.1.
-- `make handoff` builds no views or checklist of the changed top yet.
-- Scan chain 18 grows to 1,348 flops, so the test patterns of release 1.0.1 do not fit the
-  changed top.
-
-RTL freeze is declared at commit 54fff0d: the top's RTL is that of commit 13e2bcf and the slice's
-that of commit 6c91c91, both unchanged at the head. Figures below come from run R22 (commit
-1b21bd4, the flow of release 1.0.1) unless they name another run.
+RTL freeze was declared at commit 54fff0d. The RTL changed after it at commits 6528dcd (the layer
+mask) and 36158db (the three repairs), and the outlines, pins and floorplan did not.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
-| Samples a cycle, slice | at least 2.0 | 2.000 | R22, sign-off goals (slice bench, workload) | met |
-| Samples a cycle, top | at least 8.0 | 8.000 | R22, sign-off goals (top bench, workload) | met |
-| Last sample to last tracklet | at most 34 cycles | 31 (27 to 31 over the bench's runs) | R22, sign-off goals (slice bench) | met |
-| Last sample to trigger word | at most 50 cycles | 46 (34 to 48 over the bench's runs) | R22, sign-off goals (top bench) | met |
-| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R22, sign-off goals | met |
-| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R22, sign-off goals | met |
-| Slice size | about 16,000 cells (estimate) | 48,954 cells at synthesis, 45,947 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R22 sign-off size | planned size corrected in the specification |
-| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,620 cells at synthesis, 29,547 without buffers and ties | R22, sign-off size | planned size corrected in the specification |
-| Whole block, placed cells | about 78,000 (estimate) | 265,691: four slices of 56,376 and the top's 40,187 standard cells (decap and fill aside), and 10 SRAMs | R22, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
-| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R22, sign-off slack (port items) | met |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.145 ns, hold +0.009 ns (fast); 42 of 42; scan_en in the shift mode +24.30 ns setup, +0.489 ns hold | R22, sign-off slack | met |
-| Setup and hold after routing, top | no negative slack | setup +0.087 ns (func, slow), hold +0.073 ns (fast); scan_en timed in the shift mode | [R22](runs/r22_scan_enable.rst), sign-off slack | met |
-| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R22, sign-off electrical | met |
-| Slew, load and fanout, top | Liberty's and the SDC's limits | 19 of 19 | R22, sign-off electrical | met |
-| Slice utilization (specification's definition) | 52% within two points | 51.94% | R22, check-layout | met |
-| Channels between slices | at most 20 um | 20 and 20 | R22, check-layout | met |
-| Antenna, slice | zero | 0 nets by the sign-off command | R22, sign-off antenna | met |
-| Antenna, top | zero | 0 nets by the sign-off command, with the slices' pin gate areas; strict deck: no marker | R22, sign-off antenna and check-antenna | met |
-| Static IR drop, slice | 0.6% | VDD 0.092% (1.1 mV), VSS 0.033% (0.39 mV) at 52.2 mW | R22, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.067% (0.80 mV), VSS 0.085% (1.02 mV) at 251.0 mW (the four slices at 52.2 mW each), at the five taps of each TopMetal2 strap; the abstract gives all 37 straps of each net whole as pins | R22, sign-off power and ir | met |
-| Decap | at least 5% of cell area | slice 5.47%, top 5.43% | R22, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 106.8 um; top 2.46%, farthest 112.7 um | R22, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R22, sign-off drc | met |
-| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R22, sign-off drc and lvs | met |
-| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R22, sign-off drc and lvs | met |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12, each with its reason in the specification (Verification, Surviving mutants) | R22, sign-off mutants | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors 2, 22, 24, 25 and 103, each with its reason in the specification (Verification, Surviving mutants) | R22, sign-off mutants | met |
-| Coverage, lines and branches | 90% each | slice 99.9% and 98.1%; top 99.9% and 97.8% | R22, sign-off coverage | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains) and the routed top's final netlist with its slices (20 chains) | R22, check-scan | met |
-| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels | R22, check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.087 ns (func, slow), hold +0.012 ns (fast), +0.046 ns (typical), +0.100 ns (slow) in both modes | R22, check-flat | met |
-| Release 1.1, changed top (layer mask on spares) | SIGNOFF PASS, base layers unchanged | SIGNOFF PASS with its frozen table (0 cells added, moved or removed; 84 nets rerouted); checks on its own files pass | [R25](runs/r25_layer_mask.rst) | met, not yet in a release run |
-| Sign-off, both levels, from an empty folder | SIGNOFF PASS | SIGNOFF PASS at both levels in the release mode in one run of 644b890, every project check passing | [R24](runs/r24_release.rst) | met |
+| Samples a cycle, slice | at least 2.0 | 2.000 | R27, sign-off goals (slice bench, workload) | met |
+| Samples a cycle, top | at least 8.0 | 8.000 | R27, sign-off goals (top bench, workload) | met |
+| Last sample to last tracklet | at most 34 cycles | 31 | R27, sign-off goals (slice bench) | met |
+| Last sample to trigger word | at most 50 cycles | 46 (34 to 48 over the bench's runs) | R27, sign-off goals (top bench) | met |
+| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R27, sign-off goals | met |
+| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R27, sign-off goals | met |
+| Slice size | about 16,000 cells (estimate) | 49,306 cells at synthesis, 46,265 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R27 sign-off size | planned size corrected in the specification |
+| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,693 cells at synthesis, 29,644 without buffers and ties | R27, sign-off size | planned size corrected in the specification |
+| Whole block, placed cells | about 78,000 (estimate) | 270,306: four slices of 57,443 and the top's 40,534 standard cells (decap and fill aside), and 10 SRAMs | R27, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
+| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R27, sign-off slack (port items) | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.061 ns, hold +0.016 ns (fast); 42 of 42; scan_en in the shift mode +24.35 ns setup | R27, sign-off slack | met |
+| Setup and hold after routing, top | no negative slack | setup +0.111 ns (func, slow), hold +0.047 ns (fast); scan_en timed in the shift mode (setup +0.675 ns) | [R27](runs/r27_last_round.rst), sign-off slack | met |
+| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R27, sign-off electrical | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | 19 of 19; the worst load is 299.5 fF against 300 fF | R27, sign-off electrical | met |
+| Slice utilization (specification's definition) | 52% within two points | 52.83% | R27, check-layout | met |
+| Channels between slices | at most 20 um | 20 and 20 | R27, check-layout | met |
+| Antenna, slice | zero | 0 nets by the sign-off command | R27, sign-off antenna | met |
+| Antenna, top | zero | 0 nets by the sign-off command, with the slices' pin gate areas; strict deck: no marker over the limit | R27, sign-off antenna and check-antenna | met |
+| Static IR drop, slice | 0.6% | VDD 0.037% (0.44 mV), VSS 0.030% (0.35 mV) at 52.3 mW | R27, sign-off ir | met |
+| Static IR drop, top | 1.0% | VDD 0.077% (0.93 mV), VSS 0.075% (0.90 mV) at 247.6 mW (the four slices at 52.3 mW each), at the five taps of each TopMetal2 strap; the abstract gives all 37 straps of each net whole as pins | R27, sign-off power and ir | met |
+| Decap | at least 5% of cell area | slice 5.42%, top 5.43% | R27, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 104.6 um; top 2.42%, farthest 109.8 um | R27, check-layout | met |
+| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R27, sign-off drc | met |
+| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R27, sign-off drc and lvs | met |
+| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R27, sign-off drc and lvs | met |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12, each with its reason in the specification (Verification, Surviving mutants) | R27, sign-off mutants | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors 2, 21, 23, 25 and 103, each with its reason in the specification (Verification, Surviving mutants) | R27, sign-off mutants | met |
+| Coverage, lines and branches | 90% each | slice 99.9% and 98.1%; top 99.9% and 97.8% | R27, sign-off coverage | met |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains of 1,642 flops) and the routed top's final netlist with its slices (20 chains) | R27, check-scan | met |
+| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels, with register 1 written, read and read again after a reset of both domains | R27, check-reset | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.076 ns (func, slow), hold +0.018 ns (fast), +0.053 ns (typical), +0.111 ns (slow) in both modes | R27, check-flat | met |
+| Sign-off, both levels | SIGNOFF PASS from an empty folder | SIGNOFF PASS at both levels in R27 (a `make signoff` on R26's build), every project check passing; R26 from an empty folder passed the slice only | [R26](runs/r26_repairs.rst), [R27](runs/r27_last_round.rst) | open: no single run from an empty folder |
 
 ## Layout of the repository
 
@@ -120,6 +116,7 @@ that of commit 6c91c91, both unchanged at the head. Figures below come from run 
 | `flow/` | the OpenROAD and Yosys stages under make, and the floorplan check |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are locked |
 | `runs/` | run table, run records and layout pictures |
+| `eco/` | the layer mask as a metal-only ECO of release 1.0.1 (run R25); it runs at commit 37eae98 and is outside `make signoff` and `make ci` |
 
 ## Tools
 
@@ -133,12 +130,13 @@ which judges every result. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2
 make ci
 ```
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on
-the changed top of release 1.1 (its patched copy of the sources is made first), the readout FIFO's
-unit testbench on Icarus (`make bench-fifo`), the flow of
-`tkp_slice` through global placement, `signoff run --early` at both levels and the floorplan
-check. `make cases` regenerates `tests/cases/` from the model, `make place-tkp_slice` and
-`make place-tkp_top` run the flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice views-final-tkp_slice` first).
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+the readout FIFO's unit testbench on Icarus (`make bench-fifo`), the flow of `tkp_slice` through
+global placement, `signoff run --early` at both levels and the floorplan check. It took 12 minutes
+and 33 seconds on this machine (a fresh clone of f0d33f6 with an empty HOME). `make cases`
+regenerates `tests/cases/` from the model, `make place-tkp_slice` and `make place-tkp_top` run the
+flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice
+views-final-tkp_slice` first).
 
 `make signoff` builds both levels to filled GDS and runs the sign-off command with `--record`
 at both levels. The top is synthesized while the slice is built, and the slice's sign-off runs
@@ -148,18 +146,10 @@ checks (`check-scan`, `check-reset`, `check-layout`, `check-antenna`, and `check
 extraction) run beside it, and each keeps its output in `build/check-NAME.log`. Every one of them
 runs even when an earlier one fails, and the target fails if any did. A stage whose inputs have
 the same content as at its last run is not run again. From an empty folder the whole run took 2
-hours and 34 minutes in R22: the slice 28 minutes, the top 79, the slice's sign-off beside the
-top, and the top's sign-off 49 with the checks beside it. `make signoff RELEASE=1` runs the
+hours and 38 minutes in R26. `make signoff RELEASE=1` runs the
 sign-off command with `--release` instead, which compares the figures with the committed
 `runs/signoff.csv` and cannot write it, so it follows a recorded run of the same design (the
 count of excepted endpoints must match the record exactly, run R20).
-
-`make signoff` also builds release 1.1's changed top (`make final-tkp_top_mask`: the patched
-sources and their synthesis, the ECO stage on `build/tkp_top/6_final.odb`, routing, fill and the
-final files under `build/tkp_top_mask`) beside the top's sign-off, then signs it off and runs the
-project's checks on its files (`layout-checks-mask`, `check-flat-mask`). That part took 8 minutes
-to build and 50 minutes to sign off in R25, beside another run, so we expect the whole run to take about
-four hours (an estimate: it has not run as one piece yet).
 
 `make handoff` builds the hand-off views and reports of both levels from the final databases and
 the sign-off reports into `build/handoff/LEVEL/` ([doc/handoff.rst](doc/handoff.rst)).
