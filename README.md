@@ -28,14 +28,16 @@ fewer than eight events wait, the header's nodata_count counts its own event and
 got no part, and each side of the crossing FIFO clears itself on its own clock edges when the
 other domain is reset. Register 1 holds the layer mask in bits [7:4] as before.
 
-**Head: SIGNOFF PASS at both levels, not yet from an empty folder.** Run [R26](runs/r26_repairs.rst), `make signoff` of 303b281 in
-a fresh clone with an empty build folder, gave SIGNOFF PASS for the slice. The top failed the
-electrical check on one buffer (318.7 fF against 300 fF), and check-flat missed hold at the fast
-corner by 27 ps at slice 0's reset. A last round on the top's routed database (stage `6_7_last`)
-mends both. Run [R27](runs/r27_last_round.rst), `make signoff` of 830f565 on a copy of R26's build,
-ran that round's stages and everything after them, signed off both levels again and ran every
-project check: SIGNOFF PASS at both levels, and check-scan, check-reset, check-layout, check-flat and check-antenna all passing. The figures below come from R27 unless they name another run. A single
-`make signoff` of the head from an empty folder has not run yet, so no release is named for it.
+**Head: SIGNOFF PASS at both levels, not yet from an empty folder.** Run
+[R26](runs/r26_repairs.rst), `make signoff` of 303b281 in a fresh clone with an empty build folder,
+gave SIGNOFF PASS for the slice. The top failed the electrical check on one buffer (318.7 fF against
+300 fF), and check-flat missed hold at the fast corner by 27 ps at slice 0's reset. A last round on
+the top's routed database (stage `6_7_last`) mends both. Run [R27](runs/r27_last_round.rst),
+`make signoff` of 830f565 on a copy of R26's build, ran that round's stages and everything after
+them, signed off both levels again and ran every project check: SIGNOFF PASS at both levels, and
+check-scan, check-reset, check-layout, check-flat and check-antenna all passing. The figures below
+come from R27 unless they name another run. A single `make signoff` of the head from an empty folder
+has not run yet, so no release is named for it.
 
 Release 1.0.1 stays named as commit 644b890, signed off by run [R24](runs/r24_release.rst) in one
 `make signoff RELEASE=1` from an empty folder, and buildable from its commit. Its RTL has the three
