@@ -323,7 +323,7 @@ class Checklist:
                            "scripts/checks/scan_shift.py",
                            lambda found: f"{sum(int(entry[0]) for entry in found.values())} wrong bits in "
                                          f"{len(found)} chains")
-        self.project_group("Four-state reset, no control output unknown", rf"reset_{level}_(rtl|netlist)_\w+", "0",
+        self.project_group("Four-state reset, no control output unknown", rf"reset_{level}_(rtl|netlist)_\w+_unknown_\w+", "0",
                            "scripts/checks/reset_sim.py",
                            lambda found: f"{sum(int(entry[0]) for entry in found.values())} unknown in "
                                          f"{len(found)} figures (RTL and synthesized netlist)")
