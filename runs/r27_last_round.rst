@@ -44,4 +44,7 @@ more, as the round asked. Flat, the worst hold is now elsewhere, at +0.018 ns in
 The excepted endpoints fell from R22's count mostly in the shift mode's paths from rst_n (3,511
 against 4,037), since the FIFO's storage flops now have no reset. The worst load at the top is
 299.5 fF against 300 fF, at a likelihood table read register. ``make handoff RUN=R27`` then built
-the hand-off folders, and their checklists are kept beside this record.
+the hand-off folders (50 files for the slice, 44 for the top), and their checklists, 30 of 30 targets met for the slice
+and 35 of 35 for the top, are kept beside this record (r27_tkp_slice_checklist.md,
+r27_tkp_top_checklist.md). The top's reset row of the checklist first stopped on register 1's hex
+values in the reset check's output and now counts only the unknown figures.

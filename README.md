@@ -36,8 +36,10 @@ the top's routed database (stage `6_7_last`) mends both. Run [R27](runs/r27_last
 `make signoff` of 830f565 on a copy of R26's build, ran that round's stages and everything after
 them, signed off both levels again and ran every project check: SIGNOFF PASS at both levels, and
 check-scan, check-reset, check-layout, check-flat and check-antenna all passing. The figures below
-come from R27 unless they name another run. A single `make signoff` of the head from an empty folder
-has not run yet, so no release is named for it.
+come from R27 unless they name another run. `make handoff RUN=R27` built every view of both levels,
+and the checklists give 30 of 30 targets met for the slice and 35 of 35 for the top (kept in runs/).
+A single `make signoff` of the head from an empty folder has not run yet, so no release is named for
+it.
 
 Release 1.0.1 stays named as commit 644b890, signed off by run [R24](runs/r24_release.rst) in one
 `make signoff RELEASE=1` from an empty folder, and buildable from its commit. Its RTL has the three
