@@ -76,7 +76,9 @@
       "+test=handover",
       "+test=tables +table_drops",
       "+test=mask",
-      "+test=mask_traffic"
+      "+test=mask_traffic",
+      "+test=queue_agreement",
+      "+test=queue_traffic"
     ]
   },
   "spec": "doc/specification.rst",

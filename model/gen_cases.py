@@ -848,9 +848,10 @@ def slice_queue(fit_entries, seed):
     stim.rd_low.update(range(start, decided + 15))
     stim.cursor = decided + 1300
 
-    # Three events read out and left drained, then one in the last slot whose header is held.
-    # Four events wait in the list and are accepted, and a ninth, opened once the list has room,
-    # still gets its own part.
+    # Three events read out and left drained, a fourth whose header is held and four accepts without
+    # data make eight pending events. Of three more list events, the first is accepted in the cycle of
+    # the data byte of event 0's release, which it does not see, so it gets no part. The second enters,
+    # and the third sees the release of event 1 from the cycle before its decision and enters too.
     start = restart(stim.cursor)
     drained = [simple_event() for _ in range(3)]
     accept_all(script.closes[drained[-1]] + 31, drained)
@@ -861,14 +862,21 @@ def slice_queue(fit_entries, seed):
     stim.decision(script.opens[listed[0]] + 41, held, True)
     decided = accept_all(script.closes[listed[-1]] + 31, listed)
     stim.cursor = decided + 40
-    last = simple_event()
-    stim.decision(script.closes[last] + 31, last, True)
-    stim.rd_low.update(range(stall, script.closes[last] + 50))
-    stim.cursor = script.closes[last] + 1400
+    late = [simple_event() for _ in range(3)]
+    unseen = script.closes[late[-1]] + 31
+    assert stim.write(unseen - 1, tkp.SLICE_RELEASE, drained[0]) == unseen
+    stim.decision(unseen, late[0], True)
+    stim.decision(unseen + 8, late[1], True)
+    seen = unseen + 40
+    assert stim.write(seen - 2, tkp.SLICE_RELEASE, drained[1]) == seen - 1
+    stim.decision(seen, late[2], True)
+    stim.rd_low.update(range(stall, seen + 50))
+    stim.cursor = seen + 1400
 
-    # With a stored part held after its header, accepts without data fill the queue to eight and
-    # the next ones get no part. Stored events still enter, up to eleven in the queue. The accept
-    # of each list batch's oldest event rejects the three events waiting in the slots before it.
+    # With a stored part held after its header, accepts without data bring the pending events to eight
+    # and the next ones get no part. Stored events still enter, up to eleven pending, and the first of
+    # them counts the accepts dropped before it. The accept of each list batch's oldest event rejects the
+    # three events waiting in the slots before it.
     start = restart(stim.cursor)
     stored = [simple_event() for _ in range(4)]
     batches = [[simple_event() for _ in range(4)]]
@@ -886,7 +894,14 @@ def slice_queue(fit_entries, seed):
     decided = accept_all(script.closes[batches[-1][-1]] + 61, refill)
     decided = accept_all(decided + 50, batches[-1])
     stim.rd_low.update(range(start, decided + 60))
-    stim.cursor = decided + 60 + 17 * 300
+
+    # Once every part is out, the release of the held event frees its slot for one more stored event,
+    # whose header counts the last batch's four dropped accepts
+    freed = stim.write(decided + 1300, tkp.SLICE_RELEASE, stored[0])
+    stim.cursor = freed + 60
+    final = simple_event()
+    stim.decision(script.closes[final] + 31, final, True)
+    stim.cursor = script.closes[final] + 31 + 17 * 300
     return stim
 
 
@@ -2048,6 +2063,74 @@ def top_mask_traffic(fit_entries, seed):
     return with_tables(top_mask_traffic_stim, fit_entries, seed, table_start=60)
 
 
+# Every slice must give an accept without data a part or none, whatever its own rd_ready. Eight events
+# are accepted back to back, and the link stops inside slice 1's part of record 0 while events 8 and 9
+# are accepted, so that slice 0 has started two more parts than slices 2 and 3 and slice 1 one more.
+# With eight events pending, 8 and 9 get no part in any slice, and event 10, accepted once record 0
+# has been released, counts both in its headers.
+AGREEMENT_STALL_WORDS = 300
+
+
+def top_queue_agreement_stim(fit_entries, seed, first_event=5600):
+    rng = random.Random(seed)
+    stim = TopStimulus()
+    stim.reset_low.update(range(0, 6))
+    stim.link_reset_low.update(range(0, 5))
+    stim.cursor = first_event
+
+    def event(index):
+        tracks = random_tracks(rng, fit_entries, index, amplitude=(200, 500))
+        return stim.event(top_event_raws(tracks, rng, baseline=180, noise=12))
+
+    # Events 0 to 3 take the slots and 4 to 7 wait in the list
+    numbers = [event(index) for index in range(8)]
+    cycle = stim.closes[numbers[-1]] + 60
+    for number in numbers:
+        cycle = stim.decision(cycle, number, True) + 1
+
+    # Events 8 to 10 wait in the list; 8 and 9 are accepted while the link is stopped
+    stim.cursor = stim.closes[numbers[-1]] + 480
+    late = [event(index) for index in range(8, 11)]
+    stim.decision(stim.closes[late[1]] + 60, late[0], True)
+    stim.decision(stim.closes[late[1]] + 83, late[1], True)
+    stim.resume = stim.closes[late[1]] + 190
+    stim.decision(stim.resume + 1150, late[2], True)
+    return stim
+
+
+def top_queue_agreement(fit_entries, seed):
+    stim = with_tables(top_queue_agreement_stim, fit_entries, seed, table_start=200)
+    cycles, links = stim.build()
+    model = tkp.run_top(cycles, links, fit_entries)
+    edges = [edge for edge, (_last, _word, kind) in zip(model.log["link_word"], model.ro_words) if kind == "record"]
+    stim.ro_low.update(range(edges[AGREEMENT_STALL_WORDS - 1] + 1, link_cycle_at(stim.resume)))
+    return stim
+
+
+# Random decisions on events back to back while the link takes about one word in five cycles, so that
+# the slices' parts start far apart and accepts without data meet eight pending events
+def top_queue_traffic_stim(fit_entries, seed, events=40, first_event=1800):
+    rng = random.Random(seed)
+    stim = TopStimulus()
+    stim.reset_low.update(range(0, 6))
+    stim.link_reset_low.update(range(0, 5))
+    stim.cursor = first_event
+    for index in range(events):
+        tracks = random_tracks(rng, fit_entries, index, amplitude=(200, 500))
+        number = stim.event(top_event_raws(tracks, rng, baseline=180, noise=12))
+        if rng.random() < 0.85:
+            stim.decision(stim.closes[number] + rng.randrange(30, 120), number, rng.random() < 0.75)
+    for m in range(link_cycle_at(first_event), link_cycle_at(stim.cursor)):
+        if rng.random() < 0.8:
+            stim.ro_low.add(m)
+    stim.idle(1500)
+    return stim
+
+
+def top_queue_traffic(fit_entries, seed):
+    return with_tables(top_queue_traffic_stim, fit_entries, seed, table_start=200)
+
+
 TOP_CASES = {
     "workload": (top_workload, False),
     "match": (top_match, True),
@@ -2058,6 +2141,8 @@ TOP_CASES = {
     "tables": (top_tables, False),
     "mask": (top_mask, True),
     "mask_traffic": (top_mask_traffic, False),
+    "queue_agreement": (top_queue_agreement, True),
+    "queue_traffic": (top_queue_traffic, False),
 }
 
 

@@ -18,11 +18,6 @@ FREE, WAITING, QUEUED, DRAINED = 0, 1, 2, 3
 # Cycles around a port event within which the RTL's pipeline latency may reorder things
 HAZARD_MARGIN = 40
 
-# The RTL counts the readout queue two cycles after the decision's port cycle, and may start a part
-# while the last few words of the one before are still held by rd_ready
-QUEUE_COUNT_MARGIN = 3
-PART_TAIL_WORDS = 8
-
 
 def clamp(value, low, high):
     return max(low, min(high, value))
@@ -489,8 +484,9 @@ class QueueEntry:
     number: int
     slot: object  # slot index, or None for an event without data
     accept_cycle: int = 0
-    waiting: int = 0  # events in the readout queue when the accept came
-    dropped: bool = False  # an accept without data that found the queue at its limit
+    pending: int = 0  # events pending when the accept came
+    dropped: bool = False  # an accept without data that found eight events pending
+    nodata_before: int = 0  # accepts without data dropped since the previous entry
 
 
 class EventSlots:
@@ -503,6 +499,8 @@ class EventSlots:
         self.freed_at = [-(10 ** 9)] * SLOTS
         self.nodata = []
         self.queue = []
+        self.started = []
+        self.dropped_since_entry = 0
 
     def free_slot(self):
         for slot in range(SLOTS):
@@ -525,6 +523,26 @@ class EventSlots:
             self.number[slot] = number
         elif kind == "list":
             self.nodata.append(number)
+
+    def pending(self):
+        """Accepted events from their entry into the queue until their release."""
+        return len(self.started) + len(self.queue)
+
+    def enter(self, entry):
+        entry.nodata_before = self.dropped_since_entry
+        self.dropped_since_entry = 0
+        self.queue.append(entry)
+
+    def start(self):
+        entry = self.queue.pop(0)
+        self.started.append(entry)
+        return entry
+
+    def retire(self, number):
+        """A release ends the pending state of the oldest started event, if it names that event."""
+        if self.started and self.started[0].number == number:
+            return self.started.pop(0)
+        return None
 
     def waiting_slot(self, number):
         for slot in range(SLOTS):
@@ -551,8 +569,8 @@ class EventSlots:
             changed.append(slot)
             if accept:
                 self.state[slot] = QUEUED
-                entry = QueueEntry(number, slot, cycle, len(self.queue))
-                self.queue.append(entry)
+                entry = QueueEntry(number, slot, cycle, self.pending())
+                self.enter(entry)
                 return missed, 0, entry, changed
             self.state[slot] = FREE
             self.freed_at[slot] = cycle
@@ -560,11 +578,12 @@ class EventSlots:
         if number in self.nodata:
             self.nodata.remove(number)
             if accept:
-                entry = QueueEntry(number, None, cycle, len(self.queue))
-                if entry.waiting < NODATA_QUEUE_LIMIT:
-                    self.queue.append(entry)
+                entry = QueueEntry(number, None, cycle, self.pending())
+                if entry.pending < NODATA_QUEUE_LIMIT:
+                    self.enter(entry)
                 else:
                     entry.dropped = True
+                    self.dropped_since_entry = saturating_add(self.dropped_since_entry)
                 return missed, 0, entry, changed
             return missed, 0, None, changed
         return missed, 1, None, changed
@@ -619,7 +638,6 @@ class Slice:
         }
         self.full_seen = [False] * (EVT_FULL_DELAY + 1)
         self.event_count = 0
-        self.dropped_since_header = 0
         self.tags_since_header = 0
         self.buffer = [[0] * SAMPLE_WORDS for _ in range(SLOTS)]
         self.current_number = None
@@ -631,6 +649,7 @@ class Slice:
         self.part_entry = None
         self.cfg_address = None
         self.pending_writes = []
+        self.releases = []
         self.pending_reads = []
         self.closed_events = set()
 
@@ -677,6 +696,7 @@ class Slice:
         self.log["release"].append((cycle, number, slot))
         if slot is not None:
             self.log["slot_change"].append(cycle)
+        self.releases.append(number)
 
     # Input side
 
@@ -720,11 +740,10 @@ class Slice:
                 and entry.number == self.current_number)
 
     def start_part(self, cycle):
-        entry = self.slots.queue.pop(0)
+        entry = self.slots.start()
         stored = entry.slot is not None
-        nodata_count = saturating_add(self.dropped_since_header, int(not stored))
+        nodata_count = saturating_add(entry.nodata_before, int(not stored))
         header = slice_header(0, stored, nodata_count, self.tags_since_header, entry.number)
-        self.dropped_since_header = 0
         self.tags_since_header = 0
         self.part = [header]
         if stored:
@@ -781,6 +800,12 @@ class Slice:
         if inputs.evt_valid:
             self.decide(inputs.evt_number, inputs.evt_accept, cycle)
 
+        # A decision does not see a release whose data byte comes in its own port cycle
+        for number in self.releases:
+            if self.slots.retire(number) is not None:
+                self.log["retire"].append((cycle, number))
+        self.releases = []
+
         if framing.opens:
             number = self.event_count
             self.event_count = (self.event_count + 1) & 0xFF
@@ -833,12 +858,12 @@ class Slice:
                 self.log["unknown_rejects_older"].append((cycle, number))
         if entry is not None:
             self.log["accept"].append((cycle, number, entry.slot is not None))
-            assert len(self.slots.queue) <= READOUT_QUEUE
+            if self.slots.pending() > READOUT_QUEUE:
+                self.log["pending_overflow"].append((cycle, number))
             if entry.slot is None:
-                self.log["nodata_accept"].append((cycle, number, entry.waiting, len(self.part)))
+                self.log["nodata_accept"].append((cycle, number, entry.pending))
             if entry.dropped:
-                self.dropped_since_header = saturating_add(self.dropped_since_header)
-                self.log["nodata_dropped"].append((cycle, number, len(self.part)))
+                self.log["nodata_dropped"].append((cycle, number))
 
     @property
     def evt_full(self):
@@ -868,7 +893,9 @@ def _near(cycles, centre, margin, exclude=None):
     return [c for c in cycles if abs(c - centre) < margin and c != exclude]
 
 
-def slice_hazards(model, margin=HAZARD_MARGIN, resets_checked=True, exact_readout=True):
+def slice_hazards(model, margin=HAZARD_MARGIN, resets_checked=True, exact_readout=True, release_margin=0):
+    """release_margin: cycles either side of an accept without data within which the model may place a
+    release on the wrong side of it; 0 where the release's port cycle is exact, as at the slice."""
     log = model.log
     problems = []
     if not exact_readout:
@@ -877,33 +904,30 @@ def slice_hazards(model, margin=HAZARD_MARGIN, resets_checked=True, exact_readou
         log["opening"] = [(c, n, "slot") for c, n, _k in model.log["opening"]]
     tag_errors = [c for c in log["tag_error"]]
 
-    # Header counters against tag errors and accepts that got no part
-    for cycle, number, accept_cycle in log["header"]:
+    # Tag errors count from the header before
+    for cycle, number, _accept_cycle in log["header"]:
         if _near(tag_errors, cycle, margin):
             problems.append(f"header of event {number} at {cycle} near a tag error")
-        for accept, other, _left in log["nodata_dropped"]:
-            if abs(accept - cycle) < margin:
-                problems.append(f"header of event {number} at {cycle} near the accept of event {other}, "
-                                f"which gets no part")
 
-    # The RTL may start the next part while the last words of the one before are held, so an accept
-    # that gets no part then may count in either header
-    for cycle, number, words_left in log["nodata_dropped"] if exact_readout else []:
-        if 0 < words_left <= PART_TAIL_WORDS:
-            problems.append(f"accept of event {number} at {cycle} gets no part with {words_left} words "
-                            f"of a part left")
+    # Accepts without data at the limit of eight pending events, against releases near them
+    retires = [c for c, _n in log["retire"]]
+    for cycle, number, pending in log["nodata_accept"] if exact_readout else []:
+        seen = len([r for r in retires if cycle - release_margin <= r < cycle])
+        unseen = len([r for r in retires if cycle <= r < cycle + release_margin])
+        if pending - unseen < NODATA_QUEUE_LIMIT <= pending + seen:
+            problems.append(f"accept of event {number} at {cycle} finds {pending} events pending while a "
+                            f"release comes")
+    for cycle, number in log["pending_overflow"]:
+        problems.append(f"accept of event {number} at {cycle} leaves more than {READOUT_QUEUE} events pending")
 
-    # Accepts without data against the queue's limit: a part that starts within a few cycles of the
-    # decision can be counted either way. Behind a part with only a few words left, the RTL may have
-    # started any number of header-only parts already.
-    starts = [c for c, _n, _a in log["header"]]
-    for cycle, number, waiting, words_left in log["nodata_accept"] if exact_readout else []:
-        before = [s for s in starts if cycle - QUEUE_COUNT_MARGIN <= s < cycle]
-        after = [s for s in starts if cycle <= s <= cycle + QUEUE_COUNT_MARGIN]
-        early = waiting if 0 < words_left <= PART_TAIL_WORDS else 0
-        if waiting - len(after) - early < NODATA_QUEUE_LIMIT <= waiting + len(before):
-            problems.append(f"accept of event {number} at {cycle} finds {waiting} events in the readout "
-                            f"queue while a part starts")
+    # The RTL starts a part a few cycles away from the model, so a release that names it may or may not
+    # end its pending state
+    starts = defaultdict(list)
+    for cycle, number, _accept_cycle in log["header"]:
+        starts[number].append(cycle)
+    for cycle, number, _slot in log["release"]:
+        if _near(starts[number], cycle, margin):
+            problems.append(f"release of event {number} at {cycle} near the start of its part")
 
     # Openings with every slot busy against decisions and releases
     changes = sorted(set(log["slot_change"]))
@@ -1066,6 +1090,11 @@ def reply_header(target, address):
 
 
 CORE_RELEASE_CYCLES = 3
+
+# The model ends a record, and so asks for its release, earlier than the RTL, whose merger sees the FIFO's
+# room through the synchronized read pointer. In top/queue_agreement the RTL's releases reached the slices
+# 13 to 21 cycles later against its decisions, about one cycle more for each record in a row.
+RELEASE_MARGIN = 100
 
 # The RTL issues a trigger word 34 to 48 cycles after the event's last sample (the bench's figure, whose
 # limit is 50), while the model issues it at once. A core reset drops the words it catches in flight.
@@ -1241,12 +1270,14 @@ class Top:
             return
         if self.abort_core or self.abort_link:
             self.ro_words.append((1, abort_word(self.abort_core, self.abort_link), "abort"))
+            self.log["link_word"].append(edge)
             self.abort_core = False
             self.abort_link = False
             return
         if self.fifo and self.fifo[0][2] + LINK_SYNC_CYCLES * LINK_PERIOD_NS <= now:
             last, word, _time, kind = self.fifo.pop(0)
             self.ro_words.append((last, word, kind))
+            self.log["link_word"].append(edge)
 
     def drop_record(self):
         """A reset of either domain: the FIFO empties and the rest of a record under way is dropped."""
@@ -1558,11 +1589,13 @@ def run_top(cycles, link_cycles, fit_entries=12, settle_margin=300, tail_cycles=
 
 def top_hazards(model, exact_readout, margin=HAZARD_MARGIN, record_margin=150):
     problems = []
+    releases = [[cycle for cycle, _number, _slot in piece.log["release"]] for piece in model.slices]
     for k, piece in enumerate(model.slices):
         # The merger releases a slot right after the record, which is the order the RTL keeps too
         piece.log.pop("early_release", None)
         piece.log.pop("release", None)
-        for problem in slice_hazards(piece, margin, resets_checked=False, exact_readout=exact_readout):
+        for problem in slice_hazards(piece, margin, resets_checked=False, exact_readout=exact_readout,
+                                     release_margin=RELEASE_MARGIN):
             problems.append(f"slice {k}: {problem}")
     log = model.log
 
@@ -1611,10 +1644,11 @@ def top_hazards(model, exact_readout, margin=HAZARD_MARGIN, record_margin=150):
         for cycle in log["reply_start"]:
             if _near(edges, cycle, record_margin):
                 problems.append(f"reply at {cycle} near the start or end of a record")
+        # Record ends, and so releases, are only nominal in time
         for k, piece in enumerate(model.slices):
             for cycle, number, kind in piece.log["opening"]:
-                if kind != "slot":
-                    problems.append(f"slice {k}: event {number} at {cycle} finds no free slot")
+                if kind != "slot" and _near(releases[k], cycle, piece.settle_margin):
+                    problems.append(f"slice {k}: event {number} at {cycle} finds no free slot near a release")
         if log["core_reset"][1:] or log["link_reset"][1:]:
             problems.append("resets after the first in a case with a fixed link order")
     return problems

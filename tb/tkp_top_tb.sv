@@ -23,6 +23,10 @@ module tkp_top_tb;
   // leave for a few link cycles after rst_n falls. We allow that many before the abort word is due.
   localparam int ABORT_GRACE = 8;
 
+  // A slice part may wait for its event to close in a late layer, which the cases keep to a few hundred
+  // cycles. A record that takes no word for longer with ro_ready high will not end.
+  localparam int RECORD_STALL_LIMIT = 1000;
+
   // Record parser states
   localparam int BETWEEN = 0;
   localparam int PART_HEADER = 1;
@@ -155,6 +159,8 @@ module tkp_top_tb;
   int record_part = 0;
   int record_sample = 0;
   logic [7:0] record_number = '0;
+  logic [7:0] record_nodata = '0;
+  int record_stall = 0;
   logic [3:0] reply_target = '0;
   int records_seen = 0;
   int stored_parts_seen = 0;
@@ -259,6 +265,11 @@ module tkp_top_tb;
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
+      if (loaded && record_state == REPLY_DATA) begin
+        fail("a reply still open at the end of the run");
+      end else if (loaded && record_state != BETWEEN) begin
+        fail($sformatf("event %0d: record still open in slice %0d's part at the end of the run", record_number, record_part));
+      end
       $display("%0d trigger words, %0d link words, %0d event records with %0d stored parts, %0d abort words",
                trg_index, link_words, records_seen, stored_parts_seen, aborts_seen);
       if (loaded) begin
@@ -385,6 +396,7 @@ module tkp_top_tb;
         if (data[31:28] == 4'b1000) begin
           records_seen++;
           record_number = data[7:0];
+          record_nodata = data[23:16];
           record_part = 0;
           record_sample = 0;
           if (data[27:26] != 2'd0 || data[24]) begin
@@ -417,6 +429,10 @@ module tkp_top_tb;
       PART_HEADER: begin
         if (data[31:28] != 4'b1000 || data[27:26] != record_part[1:0] || data[24] || data[7:0] != record_number) begin
           fail($sformatf("event %0d: slice %0d header expected, got %h", record_number, record_part, data));
+          record_bad[record_number] = 1'b1;
+        end else if (data[23:16] != record_nodata) begin
+          fail($sformatf("event %0d: slice %0d header %h has nodata_count %0d, slice 0's has %0d",
+                         record_number, record_part, data, data[23:16], record_nodata));
           record_bad[record_number] = 1'b1;
         end
         record_sample = 0;
@@ -1064,6 +1080,18 @@ module tkp_top_tb;
         end
       end else if (link_quiet < QUIET_CYCLES) begin
         link_quiet++;
+      end
+
+      // Record under way with the link taking words
+      if (record_state == BETWEEN || record_state == REPLY_DATA || (ro_valid && ro_ready) || core_abort_due || !rst_n_pin) begin
+        record_stall = 0;
+      end else if (ro_ready) begin
+        record_stall++;
+        if (record_stall == RECORD_STALL_LIMIT) begin
+          fail($sformatf("event %0d: record stalled in slice %0d's part, no word in %0d link cycles with ro_ready high",
+                         record_number, record_part, RECORD_STALL_LIMIT));
+          finish_run();
+        end
       end
 
       last_link_in_reset = 1'b0;

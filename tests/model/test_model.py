@@ -425,9 +425,10 @@ def test_every_list_entry_rejected_as_older():
 
 # Readout queue and nodata_count
 
-def test_queue_takes_accepts_without_data_below_eight():
+def test_queue_takes_accepts_without_data_below_eight_pending():
     slots = tkp.EventSlots()
-    slots.queue = [tkp.QueueEntry(number, None) for number in range(6)]
+    slots.started = [tkp.QueueEntry(number, None) for number in range(2)]
+    slots.queue = [tkp.QueueEntry(number, None) for number in range(2, 6)]
     slots.nodata = [20, 21, 22, 23]
     for slot in range(tkp.SLOTS):
         slots.commit_opening(("slot", slot), 24 + slot)
@@ -435,13 +436,28 @@ def test_queue_takes_accepts_without_data_below_eight():
     outcomes = []
     for number in range(20, 28):
         _missed, _unknown, entry_, _changed = slots.decide(number, True, cycle=0)
-        outcomes.append((entry_.waiting, entry_.dropped))
+        outcomes.append((entry_.pending, entry_.dropped, entry_.nodata_before))
 
-    # 20 and 21 bring the queue to eight, so 22 and 23 get no part; stored events enter up to twelve
-    assert outcomes == [(6, False), (7, False), (8, True), (8, True), (8, False), (9, False), (10, False),
-                        (11, False)]
-    assert [entry_.number for entry_ in slots.queue] == list(range(6)) + [20, 21, 24, 25, 26, 27]
+    # 20 and 21 bring the pending events to eight, so 22 and 23 get no part and count in the next
+    # entry, 24's; stored events enter up to twelve
+    assert outcomes == [(6, False, 0), (7, False, 0), (8, True, 0), (8, True, 0), (8, False, 2), (9, False, 0),
+                        (10, False, 0), (11, False, 0)]
+    assert [entry_.number for entry_ in slots.queue] == [2, 3, 4, 5, 20, 21, 24, 25, 26, 27]
+    assert slots.pending() == 12
     assert slots.nodata == []
+
+
+def test_release_ends_only_the_oldest_started_event():
+    slots = tkp.EventSlots()
+    for number in (3, 4, 5):
+        slots.enter(tkp.QueueEntry(number, None))
+    assert slots.retire(3) is None
+    slots.start()
+    slots.start()
+    assert slots.retire(4) is None
+    assert slots.retire(3).number == 3
+    assert slots.retire(3) is None
+    assert slots.pending() == 2
 
 
 def back_to_back(count, first=10, tail=3000):
@@ -483,40 +499,100 @@ def test_queue_case_parts_and_counts():
     model = tkp.run_slice(stim.build(), fit_entries=8)
     assert tkp.slice_hazards(model) == []
     stored = [(1, 0, number) for number in range(4)]
-    listed = [(0, 1, number) for number in range(4, 9)]
-    assert headers(model)[:14] == stored + [(0, 1, 4)] + stored + listed
+    listed = [(0, 1, number) for number in range(4, 8)]
 
-    # A stored part is held after its header while the queue fills. The eight accepts that get no
-    # part count in the next header, which is event 4's; stored events 22 to 24 still enter.
-    assert [number for _cycle, number, _left in model.log["nodata_dropped"]] == [18, 19, 20, 21, 25, 26, 27, 28]
-    assert headers(model)[14:] == ([(1, 0, 0), (0, 9, 4)] + [(0, 1, number) for number in (5, 6, 7, 11, 12, 13, 14)]
-                                   + [(1, 0, number) for number in (22, 23, 24)])
+    # Event 8 is accepted in the cycle of event 0's release and gets no part, and event 9 counts it.
+    # Event 10 sees event 1's release from the cycle before.
+    assert headers(model)[:15] == stored + [(0, 1, 4)] + stored + listed + [(0, 2, 9), (0, 1, 10)]
+    assert [number for _cycle, number in model.log["retire"][:2]] == [0, 1]
+
+    # A stored part is held after its header while accepts without data bring eight events pending.
+    # Stored events 22 to 24 still enter, and 22 counts the five accepts dropped before it. Event 29,
+    # which takes event 0's slot after its release, counts the last four.
+    dropped = [number for _cycle, number in model.log["nodata_dropped"]]
+    assert dropped == [8, 14, 18, 19, 20, 21, 25, 26, 27, 28]
+    assert headers(model)[15:] == ([(1, 0, 0)] + [(0, 1, number) for number in (4, 5, 6, 7, 11, 12, 13)]
+                                   + [(1, 5, 22), (1, 0, 23), (1, 0, 24), (1, 4, 29)])
 
 
-def test_queue_limit_near_a_part_start_is_a_hazard():
+def pending_case(rd_ready_late):
+    """Eight accepted events, then three list events accepted around the releases of events 0 and 1."""
+    cycles, closes = back_to_back(8, tail=3000)
+    accept = closes[-1] + 20
+    for number in range(8):
+        cycles[accept + number] = tkp.SliceCycle(evt_valid=1, evt_accept=1, evt_number=number)
+    later, late_closes = back_to_back(3, first=0, tail=2000)
+    cycles += later
+    offset = len(cycles) - len(later)
+    decision = offset + late_closes[-1] + 40
+    for number, cycle, release in ((8, decision, 0), (9, decision + 10, None), (10, decision + 30, 1)):
+        cycles[cycle].evt_valid = 1
+        cycles[cycle].evt_accept = 1
+        cycles[cycle].evt_number = number
+        if release is not None:
+            # data byte in the decision's cycle for event 8, in the cycle before for event 10
+            data = cycle if number == 8 else cycle - 1
+            cycles[data - 1].cfg_valid, cycles[data - 1].cfg_data = 1, 0x80 | tkp.SLICE_RELEASE
+            cycles[data].cfg_valid, cycles[data].cfg_data = 1, release
+    if rd_ready_late:
+        # parts 0 and 1 drain first, so that their releases free their slots
+        for cycle in cycles[accept + 600:decision + 100]:
+            cycle.rd_ready = 0
+    return cycles
+
+
+def test_pending_events_count_until_their_release():
+    # Events 0 to 7 stay pending after their parts, so event 8, which does not see event 0's release,
+    # gets no part; event 9 counts it. The choice and the counts are the same whether the parts went
+    # out long ago or from part 2 on are still held by rd_ready.
+    results = []
+    for rd_ready_late in (False, True):
+        model = tkp.run_slice(pending_case(rd_ready_late), fit_entries=8)
+        assert tkp.slice_hazards(model) == []
+        results.append(headers(model))
+        assert [number for _cycle, number in model.log["nodata_dropped"]] == [8]
+        assert [pending for _cycle, _number, pending in model.log["nodata_accept"]] == [4, 5, 6, 7, 8, 7, 7]
+    assert results[0] == results[1]
+    assert results[0][4:] == [(0, 1, number) for number in range(4, 8)] + [(0, 2, 9), (0, 1, 10)]
+
+
+def test_accept_at_the_limit_near_a_release_is_a_hazard_at_the_top():
+    model = tkp.Slice()
+    model.log["nodata_accept"].append((100, 9, 8))
+    model.log["retire"].append((120, 3))
+    assert tkp.slice_hazards(model) == []
+    assert any("pending" in problem for problem in tkp.slice_hazards(model, release_margin=tkp.RELEASE_MARGIN))
+
+    # A release seen by the accept could have come after it
+    model.log["nodata_accept"] = [(100, 9, 7)]
+    model.log["retire"] = [(90, 3)]
+    assert any("pending" in problem for problem in tkp.slice_hazards(model, release_margin=tkp.RELEASE_MARGIN))
+    model.log["nodata_accept"] = [(100, 9, 6)]
+    assert tkp.slice_hazards(model, release_margin=tkp.RELEASE_MARGIN) == []
+
+
+def test_release_near_the_start_of_its_part_is_a_hazard():
     model = tkp.Slice()
     model.log["header"].append((100, 3, 50))
-    model.log["nodata_accept"].append((102, 9, 7, 0))
-    assert any("readout queue" in problem for problem in tkp.slice_hazards(model))
-
-    # The part started before the count reached the limit either way
-    model.log["nodata_accept"] = [(110, 9, 7, 0)]
+    model.log["release"].append((120, 3, None))
+    assert any("start of its part" in problem for problem in tkp.slice_hazards(model))
+    model.log["release"] = [(300, 3, None)]
     assert tkp.slice_hazards(model) == []
 
-    # A part with few words left may already have let the next one start
-    model.log["nodata_accept"] = [(110, 9, 8, 3)]
-    assert any("readout queue" in problem for problem in tkp.slice_hazards(model))
 
-
-def test_dropped_accept_near_a_header_is_a_hazard():
-    model = tkp.Slice()
-    model.log["header"].append((100, 3, 50))
-    model.log["nodata_dropped"].append((120, 9, 200))
-    assert any("gets no part" in problem for problem in tkp.slice_hazards(model))
-    model.log["nodata_dropped"] = [(300, 9, 5)]
-    assert any("gets no part" in problem for problem in tkp.slice_hazards(model))
-    model.log["nodata_dropped"] = [(300, 9, 200)]
-    assert tkp.slice_hazards(model) == []
+def test_queue_agreement_case_headers_agree():
+    stim = gen_cases.top_queue_agreement(8, seed=1)
+    cycles, links = stim.build()
+    model = tkp.run_top(cycles, links, fit_entries=8)
+    assert tkp.top_hazards(model, exact_readout=True) == []
+    for piece in model.slices:
+        assert [number for _cycle, number in piece.log["nodata_dropped"]] == [8, 9]
+    records = []
+    for _last, word, kind in model.ro_words:
+        if kind == "record" and word >> 28 == 0b1000:
+            records.append(((word >> 26) & 3, (word >> 16) & 0xFF, word & 0xFF))
+    assert records == [(k, count, number) for number, count in [(n, 0) for n in range(4)]
+                       + [(n, 1) for n in range(4, 8)] + [(10, 3)] for k in range(4)]
 
 
 def candidate_sums(raw, fit_entries=8):
