@@ -225,8 +225,8 @@ and run at commit 37eae98. Rows F1 to F3 are faults of the RTL found after relea
        part and its record never reached the link, with no counter showing it.
      - high
      - The queue has twelve entries. An accept without data enters while fewer than eight events
-       wait, and a stored accept always does, since at most four wait. An accept without data
-       beyond that is counted in the next header.
+       are pending, and a stored accept always does, since at most four are pending. An accept
+       without data beyond that is counted in the next header.
      - slice bench run ``queue`` (six parts for events 3 to 8, and a queue of eleven), failing on
        the RTL before the repair; model tests of the limit
    * - F2
@@ -235,7 +235,7 @@ and run at commit 37eae98. Rows F1 to F3 are faults of the RTL found after relea
        header was formed next.
      - medium
      - ``nodata_count`` counts the accepts without data that got no part since the previous
-       header, plus the header's own event when it has no data.
+       accept that entered the queue, plus the header's own event when it has no data.
      - slice bench run ``queue`` (headers of both cases), failing on the RTL before the repair
    * - F3
      - ``link_rst_n`` falls while a record is written into the crossing FIFO. The link reset
@@ -250,3 +250,16 @@ and run at commit 37eae98. Rows F1 to F3 are faults of the RTL found after relea
      - FIFO unit bench (``make bench-fifo``, 400 resets of one domain, edge assertions on both
        sides and a scoreboard) and the top bench's edge assertion on the ro ports, both failing on
        the RTL before the repair
+   * - F4
+     - Events 0 to 7 accepted, the link stalled in record 0 at slice 1, then events 8 and 9
+       accepted without data. Each slice counted only its own queue, which an event left when that
+       slice started its part, and slice 0 starts its parts up to three parts ahead of slice 3. At
+       event 9 slice 0 held seven events and slices 1 to 3 eight, so only slice 0 sent a part for
+       it, and the merger waited for ever for slice 1's part. The headers' counts also ran from
+       each slice's own previous header.
+     - high
+     - An accepted event is pending from its accept until the release of its number, which all four
+       slices see in the same cycle, and the choice counts pending events. The queue entry keeps
+       the dropped accepts before it for its header.
+     - top bench run ``queue_agreement`` and the bench's assertion that the four headers of a
+       record carry the same event number and count, failing on the RTL before the repair

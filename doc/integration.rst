@@ -200,9 +200,10 @@ Each asserts at once. The release passes a two-stage synchronizer in its own dom
 reset then one distribution register for each slice and one for the top's logic, so the whole
 core leaves reset on the third clk edge after ``rst_n`` rises and the link domain on the second
 link_clk edge after ``link_rst_n`` rises. In the functional SDC each reset need only reach its
-synchronizer within one period, with no hold check. Each reset must be held low for at least two
-cycles of its own clock, so that the other domain's side of the readout FIFO sees it, and
-``link_clk`` may be stopped while ``link_rst_n`` is held low.
+synchronizer within one period, with no hold check. So that the other domain's side of the readout
+FIFO sees a reset, ``rst_n`` must be held low for at least two clk cycles, and ``link_rst_n`` for at
+least 16 ns (two link_clk periods), whether or not link_clk runs. ``link_clk`` may be stopped while
+``link_rst_n`` is held low.
 
 =================  =======================================  =======================================
 Port               ``rst_n`` low alone                      ``link_rst_n`` low alone
@@ -211,7 +212,11 @@ Port               ``rst_n`` low alone                      ``link_rst_n`` low a
 ``cmd_*``          ignored; the rest of a packet under      taken as usual
                    way at the release is dropped
 ``trg_valid``      low                                      trigger words as usual
-``ro_valid``       low                                      low
+``ro_valid``       words that the crossing FIFO holds when  low
+                   ``rst_n`` falls may still be offered
+                   and taken at the first four link_clk
+                   edges after it falls; low after that
+                   until the abort word
 ``ro_ready``       ignored                                  ignored
 records            the record under way is cut without      no record starts; the rest of a record
                    ``ro_last``                              under way is drained and dropped

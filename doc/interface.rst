@@ -237,14 +237,24 @@ buffer 1. Sample word w = 12 * bin + pair of an event in slot s is at address
   that changed them.
 
 The readout queue holds accepted events in the order of their accepts until their parts
-start, so the part being sent is not in it. A part starts when the slice issues its header to
-its readout buffer, which holds up to seven words ahead of ``rd_data``, so it may start while
-the last words of the parts before it are still waiting to be sent. An accept with data always enters the queue. An
-accept without data enters it only while fewer than eight events are in the queue, and
-otherwise gets no part and counts in ``nodata_count`` of the next header. The queue therefore
-holds at most twelve events, at most four of them with data. The queue is counted two cycles
-after the decision's port cycle, so a part that starts within three cycles of that port cycle
-may or may not have left it.
+start. An accepted event is pending from its accept until the release of its number, which the
+decoder writes to all four slices once the merger has taken the record's last word from slice 3.
+The choice below therefore depends only on decisions and releases, which every slice sees in the
+same cycle, and the four slices give every accepted event a part or none together.
+
+* An accept with data always enters the queue and gets a part.
+* An accept without data enters the queue only while fewer than eight events are pending.
+  Otherwise it gets no part and counts in ``nodata_count`` of the header of the next event that
+  enters the queue.
+* A release ends the pending state of the oldest pending event whose part has started, and only
+  when it names that event's number. It still frees a drained slot of the number it names.
+* A decision sees a release whose data byte came at the configuration port in an earlier cycle
+  than the decision's evt port cycle, and no later one.
+
+At most twelve events are pending, at most four of them with data, and the queue has twelve
+entries. The reader holds at most four words in its FIFO and in flight behind ``rd_data``, so a
+part may start while the last words of the part before it wait there. When a part starts has no
+effect on which events get one.
 
 A decision and an event opening in the same cycle see the state before each other: the
 decision cannot match the opening event, and the opening event cannot take a slot that the
@@ -264,9 +274,10 @@ Bits       Slice header
 [27:26]    slice index, sent as 0 and filled in by the merger
 [25]       1 if the event's samples follow
 [24]       0
-[23:16]    ``nodata_count``: accepts without data since the previous header was
-           first offered on ``rd_data`` that got no part of their own, plus one if
-           this header's event has no data, saturating at 255
+[23:16]    ``nodata_count``: accepts without data that got no part of their own
+           since the previous accept that entered the queue, plus one if this
+           header's event has no data, saturating at 255; the same in all four
+           headers of a record
 [15:8]     tag errors since the last header, saturating at 255
 [7:0]      event number
 =========  ==============================================================
@@ -303,7 +314,9 @@ Reset of one clock domain alone
 -------------------------------
 
 * While ``rst_n`` is low, the sample, command and slice ports take nothing, ``trg_valid`` is
-  low, and the core side of the clock-crossing FIFO is empty.
+  low, and the core side of the clock-crossing FIFO is empty. Words that the crossing FIFO holds
+  when ``rst_n`` falls may still be offered and taken at the first four ``link_clk`` edges
+  after it falls. ``ro_valid`` is low after that until the abort word.
 * A core reset drops the trigger word of every event whose word has not been issued. It leaves
   the geometry and likelihood tables as they are, except that a table write under way when
   ``rst_n`` falls may be lost or leave one word wrong.
@@ -320,8 +333,9 @@ Reset of one clock domain alone
   and clears its side of the FIFO on its own clock edges, so no register of one domain is
   cleared or disturbed by the other domain's reset. The link side loads no word until eight
   ``link_clk`` cycles after its own reset has ended and the core domain is seen out of reset.
-  Each reset must be held low for at least two cycles of its own clock, so that the other
-  domain sees it.
+  So that the other domain sees a reset, ``rst_n`` must be held low for at least two clk
+  cycles, and ``link_rst_n`` for at least 16 ns (two ``link_clk`` periods), whether or not
+  ``link_clk`` runs.
 * Either reset may be released in any cycle. Each is synchronized at the top in its own
   domain, and the core reset then passes the distribution register, so the core domain leaves
   reset on the third clk edge after ``rst_n`` rises: samples and command bytes in the first
@@ -418,9 +432,12 @@ A write takes effect in the cycle after its data byte. A read returns the regist
 after every write whose data byte came before the read byte, and before any later one. A write
 to a register that the pipeline is using while an event is in flight may apply to part of that
 event, and which part is not defined, so a register is written between events. ``release`` acts
-at once. The counters of addresses 96 to 99 clear when read. A count caused in the cycle of the
-read byte, or whose cause came at the ports up to two cycles before it (one for tag errors), is
-kept for the next read.
+at once. It is written by the decoder at the end of each record. A command that writes it as
+well can free a slot, or end an event's pending state, in some slices only, after which the
+slices may disagree on which accepts get a part, so commands should leave it alone. The
+counters of addresses 96 to 99 clear when read. A count caused in the cycle of the read byte, or
+whose cause came at the ports up to two cycles before it (one for tag errors), is kept for the
+next read.
 
 Top registers
 -------------

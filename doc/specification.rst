@@ -181,9 +181,12 @@ A decision frees or queues an event's slot, and a slot freed after readout is re
 four slices together, by a broadcast write, only once every slice has sent its part of the
 record. The slices therefore always agree on which events are stored. An event that finds no
 free slot still goes through the fit, waits for its decision in a short list, and if accepted
-gets a record with headers only, provided that fewer than eight events wait for readout. The
-readout queue has twelve entries, so that the accept of a stored event, of which at most four
-wait, always finds room. An accept without data beyond the eight is counted in the next header.
+gets a record with headers only, provided that fewer than eight accepted events are pending. An
+event is pending from its accept until the release of its number, so every slice counts the same
+events and the four slices agree on which accepts get a part. The readout queue has twelve
+entries, so that the accept of a stored event, of which at most four are pending, always finds
+room. An accept without data beyond the eight is counted in the header of the next accepted event
+that gets a part, and the four headers of a record carry the same count.
 
 Clocks, resets and modes
 ------------------------

@@ -2,9 +2,9 @@
 // slice header, then the 240 sample words of a stored event. Words reach the rd output
 // register through a four-word FIFO, and a word is started only while the FIFO has room
 // for it and every word in flight, so rd_ready moves just the output register and the
-// FIFO read side. The header's two counts are filled in as it enters the output register:
-// tag errors since the last header, and accepts without data that got no part of their
-// own, plus the header's own event when it has none.
+// FIFO read side. The header's nodata_count comes from the queue entry: the accepts without
+// data dropped before the event's accept, plus the event itself when it has no data. Its tag
+// error count is filled in as it enters the output register: tag errors since the last header.
 module tkp_readout_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,11 +12,11 @@ module tkp_readout_reader (
   input  logic        queue_stored,
   input  logic [1:0]  queue_slot,
   input  logic [7:0]  queue_number,
+  input  logic [7:0]  queue_dropped,
   output logic        queue_pop,
   input  logic        filling,
   input  logic [1:0]  store_slot,
   input  logic        tag_error,
-  input  logic        nodata_dropped,
   output logic        read_enable,
   output logic        read_buffer,
   output logic [8:0]  read_address,
@@ -38,12 +38,14 @@ module tkp_readout_reader (
   logic        flight1_drain;
   logic [1:0]  flight1_slot;
   logic [7:0]  flight1_number;
+  logic [7:0]  flight1_nodata;
   logic        flight2_valid;
   logic        flight2_header;
   logic        flight2_last;
   logic        flight2_drain;
   logic [1:0]  flight2_slot;
   logic [7:0]  flight2_number;
+  logic [7:0]  flight2_nodata;
   logic [2:0]  fifo_count;
   logic        room;
   logic        sending;
@@ -88,12 +90,14 @@ module tkp_readout_reader (
       flight1_drain <= 1'b0;
       flight1_slot <= '0;
       flight1_number <= '0;
+      flight1_nodata <= '0;
       flight2_valid <= 1'b0;
       flight2_header <= 1'b0;
       flight2_last <= 1'b0;
       flight2_drain <= 1'b0;
       flight2_slot <= '0;
       flight2_number <= '0;
+      flight2_nodata <= '0;
     end else begin
       flight1_valid <= header_start || read_enable;
       flight1_header <= header_start;
@@ -101,12 +105,14 @@ module tkp_readout_reader (
       flight1_drain <= !header_start && last_word;
       flight1_slot <= send_slot;
       flight1_number <= queue_number;
+      flight1_nodata <= (!queue_stored && queue_dropped != 8'd255) ? queue_dropped + 8'd1 : queue_dropped;
       flight2_valid <= flight1_valid;
       flight2_header <= flight1_header;
       flight2_last <= flight1_last;
       flight2_drain <= flight1_drain;
       flight2_slot <= flight1_slot;
       flight2_number <= flight1_number;
+      flight2_nodata <= flight1_nodata;
     end
   end
 
@@ -127,7 +133,7 @@ module tkp_readout_reader (
   // A header is the last word of its part exactly when no samples follow
   logic [31:0] header_word;
 
-  assign header_word = {4'b1000, 2'b00, !flight2_last, 17'd0, flight2_number};
+  assign header_word = {4'b1000, 2'b00, !flight2_last, 1'b0, flight2_nodata, 8'd0, flight2_number};
   assign fifo_push = flight2_valid;
   assign load = !rd_valid || rd_ready;
   assign fifo_pop = load && fifo_count != 3'd0;
@@ -158,41 +164,28 @@ module tkp_readout_reader (
     end
   end
 
-  // Tag errors and dropped accepts without data since the last header
+  // Tag errors since the last header
   // The restart after a header is applied one cycle late, so rd_ready reaches only the
-  // flag header_taken: in the cycle after a header leaves, the counts are just the
-  // previous cycle's increments.
+  // flag header_taken: in the cycle after a header leaves, the count is just the previous
+  // cycle's increment.
   logic       header_taken;
   logic       last_tag_error;
-  logic       last_nodata_dropped;
   logic [7:0] tag_count;
-  logic [7:0] nodata_count;
   logic [7:0] tag_since;
-  logic [7:0] nodata_since;
 
   assign tag_since = header_taken ? {7'd0, last_tag_error} : tag_count;
-  assign nodata_since = header_taken ? {7'd0, last_nodata_dropped} : nodata_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_taken <= 1'b0;
       last_tag_error <= 1'b0;
-      last_nodata_dropped <= 1'b0;
       tag_count <= '0;
-      nodata_count <= '0;
     end else begin
       header_taken <= fifo_pop && fifo_header[read_pointer];
       last_tag_error <= tag_error;
-      last_nodata_dropped <= nodata_dropped;
       tag_count <= (tag_error && tag_since != 8'd255) ? tag_since + 8'd1 : tag_since;
-      nodata_count <= (nodata_dropped && nodata_since != 8'd255) ? nodata_since + 8'd1 : nodata_since;
     end
   end
-
-  // A header is last exactly when its event has no data, and then counts itself
-  logic [7:0] nodata_field;
-
-  assign nodata_field = (fifo_last[read_pointer] && nodata_since != 8'd255) ? nodata_since + 8'd1 : nodata_since;
 
   // Output register, held while rd_ready is low
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,7 +197,7 @@ module tkp_readout_reader (
       rd_slot <= '0;
     end else if (load) begin
       rd_valid <= fifo_count != 3'd0;
-      rd_data <= fifo_header[read_pointer] ? fifo_word[read_pointer] | {8'd0, nodata_field, tag_since, 8'd0}
+      rd_data <= fifo_header[read_pointer] ? fifo_word[read_pointer] | {16'd0, tag_since, 8'd0}
                                            : fifo_word[read_pointer];
       rd_last <= fifo_last[read_pointer];
       rd_drain <= fifo_drain[read_pointer] && fifo_count != 3'd0;

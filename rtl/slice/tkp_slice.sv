@@ -56,7 +56,6 @@ module tkp_slice #(
   logic             lost_event;
   logic [3:0]       missed_events;
   logic             unknown_decision;
-  logic             nodata_dropped;
   logic [7:0]       slot_state;
   logic [7:0]       event_count;
 
@@ -181,6 +180,7 @@ module tkp_slice #(
   logic       queue_stored;
   logic [1:0] queue_slot;
   logic [7:0] queue_number;
+  logic [7:0] queue_dropped;
   logic       store_enable;
   logic [1:0] store_slot;
   logic       filling;
@@ -202,13 +202,13 @@ module tkp_slice #(
     .queue_stored       (queue_stored),
     .queue_slot         (queue_slot),
     .queue_number       (queue_number),
+    .queue_dropped      (queue_dropped),
     .store_enable       (store_enable),
     .store_slot         (store_slot),
     .filling            (filling),
     .lost_event         (lost_event),
     .missed_events      (missed_events),
     .unknown_decision   (unknown_decision),
-    .nodata_dropped     (nodata_dropped),
     .slot_state         (slot_state),
     .event_count        (event_count),
     .evt_full           (evt_full)
@@ -243,11 +243,11 @@ module tkp_slice #(
     .queue_stored       (queue_stored),
     .queue_slot         (queue_slot),
     .queue_number       (queue_number),
+    .queue_dropped      (queue_dropped),
     .queue_pop          (queue_pop),
     .filling            (filling),
     .store_slot         (store_slot),
     .tag_error          (tag_error),
-    .nodata_dropped     (nodata_dropped),
     .read_enable        (read_enable),
     .read_buffer        (read_buffer),
     .read_address       (read_address),

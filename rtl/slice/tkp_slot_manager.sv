@@ -1,9 +1,12 @@
 // Slot manager. An opening event takes the lowest free slot of the event buffer, or a
 // place in the list of events waiting without data. A decision first rejects every
 // older waiting event, then queues, frees or drops the event it names; accepted events
-// wait in the readout queue, and a read-out slot stays drained until released. An accept
-// without data is queued only while fewer than eight events wait, and a stored accept
-// always is, so the queue has twelve entries.
+// wait in the readout queue, and a read-out slot stays drained until released. An accepted
+// event is pending from its accept until the release of its number, which the merger asks
+// for once the record has left every slice, so all four slices count the same pending
+// events. An accept without data is queued only while fewer than eight events are pending,
+// and a stored accept always is; the entry keeps the number of accepts without data that
+// were dropped since the previous entry, for the header of its part.
 module tkp_slot_manager (
   input  logic       clk,
   input  logic       rst_n,
@@ -21,13 +24,13 @@ module tkp_slot_manager (
   output logic       queue_stored,
   output logic [1:0] queue_slot,
   output logic [7:0] queue_number,
+  output logic [7:0] queue_dropped,
   output logic       store_enable,
   output logic [1:0] store_slot,
   output logic       filling,
   output logic       lost_event,
   output logic [3:0] missed_events,
   output logic       unknown_decision,
-  output logic       nodata_dropped,
   output logic [7:0] slot_state,
   output logic [7:0] event_count,
   output logic       evt_full
@@ -78,9 +81,13 @@ module tkp_slot_manager (
   logic [QUEUE_DEPTH-1:0]      entry_stored;
   logic [QUEUE_DEPTH-1:0][1:0] entry_slot;
   logic [QUEUE_DEPTH-1:0][7:0] entry_number;
+  logic [QUEUE_DEPTH-1:0][7:0] entry_dropped;
+  logic [3:0]                  oldest;
   logic [3:0]                  head;
   logic [3:0]                  tail;
   logic [3:0]                  count;
+  logic [3:0]                  pending;
+  logic [7:0]                  dropped;
 
   // Opening
   logic       slot_found;
@@ -155,15 +162,17 @@ module tkp_slot_manager (
   end
 
   // Queue entry of an accept
-  // At most four stored events are queued, one a slot, so twelve entries hold them on top
-  // of eight. An accept without data that finds eight events waiting gets no part of its
-  // own and is counted in nodata_count of the next header.
+  // A pending stored event holds its slot until its release, so at most four are pending,
+  // and an accept without data enters only below eight pending events, so at most eight of
+  // those are pending: twelve entries hold every pending event. An accept without data that
+  // finds eight events pending gets no part of its own and is counted in the header of the
+  // next accepted event.
   logic push;
   logic push_stored;
   logic push_nodata;
 
   assign push_stored = decision_accept && slot_hit;
-  assign push_nodata = decision_accept && list_hit && count < 4'd8;
+  assign push_nodata = decision_accept && list_hit && pending < 4'd8;
   assign push = push_stored || push_nodata;
 
   // Next slot and list state
@@ -246,21 +255,28 @@ module tkp_slot_manager (
       lost_event <= 1'b0;
       missed_events <= '0;
       unknown_decision <= 1'b0;
-      nodata_dropped <= 1'b0;
     end else begin
       lost_event <= event_open && !slot_found && !list_found;
       missed_events <= older_total;
       unknown_decision <= decision_valid && !slot_hit && !list_hit;
-      nodata_dropped <= decision_accept && list_hit && !push_nodata;
     end
   end
 
   // Readout queue
+  // Entries from oldest to head have started their parts and wait for their release;
+  // entries from head to tail wait for their parts. A release frees the oldest entry when
+  // it names that entry's event.
   logic       pop;
+  logic       drop;
+  logic       retire;
+  logic [3:0] oldest_next;
   logic [3:0] head_next;
   logic [3:0] tail_next;
 
   assign pop = queue_pop && count != 4'd0;
+  assign drop = decision_accept && list_hit && !push_nodata;
+  assign retire = release_valid && pending != count && entry_number[oldest] == release_number;
+  assign oldest_next = (oldest == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : oldest + 4'd1;
   assign head_next = (head == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : head + 4'd1;
   assign tail_next = (tail == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : tail + 4'd1;
 
@@ -269,20 +285,34 @@ module tkp_slot_manager (
       entry_stored <= '0;
       entry_slot <= '0;
       entry_number <= '0;
+      entry_dropped <= '0;
+      oldest <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
+      pending <= '0;
+      dropped <= '0;
     end else begin
       if (push) begin
         entry_stored[tail] <= push_stored;
         entry_slot[tail] <= hit_slot;
         entry_number[tail] <= decision_number;
+        entry_dropped[tail] <= dropped;
         tail <= tail_next;
       end
       if (pop) begin
         head <= head_next;
       end
+      if (retire) begin
+        oldest <= oldest_next;
+      end
       count <= count + {3'd0, push} - {3'd0, pop};
+      pending <= pending + {3'd0, push} - {3'd0, retire};
+      if (push) begin
+        dropped <= 8'd0;
+      end else if (drop && dropped != 8'd255) begin
+        dropped <= dropped + 8'd1;
+      end
     end
   end
 
@@ -290,6 +320,7 @@ module tkp_slot_manager (
   assign queue_stored = entry_stored[head];
   assign queue_slot = entry_slot[head];
   assign queue_number = entry_number[head];
+  assign queue_dropped = entry_dropped[head];
 
   // Read-back of the slot states, slot 0 lowest
   assign slot_state = {state[3], state[2], state[1], state[0]};
