@@ -43,7 +43,8 @@
       "+test=workload",
       "+test=tracks",
       "+test=slots",
-      "+test=queue"
+      "+test=queue",
+      "+test=queue_saturation"
     ]
   },
   "spec": "doc/specification.rst",

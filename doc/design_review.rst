@@ -227,8 +227,9 @@ and run at commit 37eae98. Rows F1 to F3 are faults of the RTL found after relea
      - The queue has twelve entries. An accept without data enters while fewer than eight events
        are pending, and a stored accept always does, since at most four are pending. An accept
        without data beyond that is counted in the next header.
-     - slice bench run ``queue`` (six parts for events 3 to 8, and a queue of eleven), failing on
-       the RTL before the repair; model tests of the limit
+     - slice bench run ``queue`` (eight pending events, the ninth counted in the next header, and
+       eleven pending), whose first form failed on the RTL before this repair and whose present
+       form fails on the RTL before the repair of F4; model tests of the limit
    * - F2
      - Events 0 to 4 accepted in five cycles, event 4 without data. Event 1's header counted event
        4's accept and event 4's own header had 0, since one running count went into whichever

@@ -170,7 +170,13 @@ class SliceStimulus:
         return cycles
 
 
+# Lines of stimulus that the slice testbench can hold
+SLICE_BENCH_LINES = 65536
+
+
 def write_slice_case(out, name, cycles, fit_entries):
+    if len(cycles) > SLICE_BENCH_LINES:
+        raise SystemExit(f"slice/{name}: {len(cycles)} cycles, more than the testbench holds")
     model = tkp.run_slice(cycles, fit_entries)
     problems = tkp.slice_hazards(model)
     if problems:
@@ -819,6 +825,14 @@ def slice_slots(fit_entries, seed):
     return stim
 
 
+def single_track_event(script, rng):
+    tracks = [Track(128 * rng.randrange(2, 22) + 64, rng.randrange(-6, 7), rng.randrange(200, 400))]
+    return script.event(event_raw(tracks, rng))
+
+
+QUEUE_ROUNDS = 32
+
+
 def slice_queue(fit_entries, seed):
     rng = random.Random(seed)
     stim = SliceStimulus()
@@ -826,8 +840,7 @@ def slice_queue(fit_entries, seed):
     stim.reset(0, 4)
 
     def simple_event():
-        tracks = [Track(128 * rng.randrange(2, 22) + 64, rng.randrange(-6, 7), rng.randrange(200, 400))]
-        return script.event(event_raw(tracks, rng))
+        return single_track_event(script, rng)
 
     def restart(cycle):
         stim.reset(cycle, 4)
@@ -902,6 +915,64 @@ def slice_queue(fit_entries, seed):
     final = simple_event()
     stim.decision(script.closes[final] + 31, final, True)
     stim.cursor = script.closes[final] + 31 + 17 * 300
+
+    # Events are accepted, read out and released in turn until the queue's pointers have wrapped.
+    # Every round releases the oldest pending event, which leaves seven pending. The event that
+    # replaces it enters (a stored one takes the freed slot, otherwise a list event), and one more
+    # accept without data then finds eight pending and gets no part.
+    restart(stim.cursor)
+    first = [simple_event() for _ in range(8)]
+    decided = accept_all(script.closes[first[-1]] + 31, first)
+    pending = list(first)
+    stored = set(first[:4])
+    cycle = decided + 1100
+    for _round in range(QUEUE_ROUNDS):
+        oldest = pending.pop(0)
+        stim.write(cycle, tkp.SLICE_RELEASE, oldest)
+        stim.cursor = cycle + 60
+        newer = simple_event()
+        if oldest in stored:
+            # accepted while open, so that its slot settles long before the next list event opens
+            stim.decision(script.opens[newer] + 100, newer, True)
+            stored.add(newer)
+        else:
+            stim.decision(script.closes[newer] + 31, newer, True)
+        pending.append(newer)
+        spare = simple_event()
+        stim.decision(script.closes[spare] + 31, spare, True)
+        cycle = script.closes[spare] + 61
+    stim.cursor = cycle + 300
+    return stim
+
+
+# The dropped-accept count saturates at 255. Eight events are pending, 0 to 3 stored, and each of
+# the next events waits in the list and is accepted without a part. After the last of them, the
+# release of event 0 lets the accept of one more list event in, whose header must say 255.
+SATURATION_DROPS = 258
+
+
+def slice_queue_saturation(fit_entries, seed):
+    rng = random.Random(seed)
+    stim = SliceStimulus()
+    script = SliceScript(stim)
+    stim.reset(0, 4)
+    stim.cursor = 14
+
+    first = [single_track_event(script, rng) for _ in range(8)]
+    cycle = script.closes[first[-1]] + 31
+    for number in first:
+        cycle = stim.decision(cycle, number, True) + 1
+
+    # The stream starts once every part is out, away from the drains
+    stim.cursor = cycle + 1000
+    for _ in range(SATURATION_DROPS):
+        number = single_track_event(script, rng)
+        stim.decision(script.closes[number] + 31, number, True)
+
+    final = single_track_event(script, rng)
+    stim.write(script.opens[final] + 60, tkp.SLICE_RELEASE, first[0])
+    cycle = stim.decision(script.closes[final] + 31, final, True)
+    stim.cursor = cycle + 100
     return stim
 
 
@@ -910,6 +981,7 @@ SLICE_CASES = {
     "workload": slice_workload,
     "slots": slice_slots,
     "queue": slice_queue,
+    "queue_saturation": slice_queue_saturation,
 }
 
 

@@ -510,9 +510,50 @@ def test_queue_case_parts_and_counts():
     # Stored events 22 to 24 still enter, and 22 counts the five accepts dropped before it. Event 29,
     # which takes event 0's slot after its release, counts the last four.
     dropped = [number for _cycle, number in model.log["nodata_dropped"]]
-    assert dropped == [8, 14, 18, 19, 20, 21, 25, 26, 27, 28]
-    assert headers(model)[15:] == ([(1, 0, 0)] + [(0, 1, number) for number in (4, 5, 6, 7, 11, 12, 13)]
+    assert dropped[:10] == [8, 14, 18, 19, 20, 21, 25, 26, 27, 28]
+    assert headers(model)[15:27] == ([(1, 0, 0)] + [(0, 1, number) for number in (4, 5, 6, 7, 11, 12, 13)]
                                    + [(1, 5, 22), (1, 0, 23), (1, 0, 24), (1, 4, 29)])
+
+
+def test_queue_case_pointer_rounds():
+    # After the third phase's reset, events 0 to 3 are stored and 4 to 7 wait in the list. Every
+    # round releases the oldest pending event and accepts its replacement at seven pending, then one
+    # more event without data at eight, which gets no part and counts in the next header.
+    stim = gen_cases.slice_queue(8, seed=1)
+    model = tkp.run_slice(stim.build(), fit_entries=8)
+    rounds = gen_cases.QUEUE_ROUNDS
+    assert headers(model)[27:35] == ([(1, 0, number) for number in range(4)]
+                                     + [(0, 1, number) for number in range(4, 8)])
+    replacements = headers(model)[35:]
+    assert len(replacements) == rounds
+    for index, (stored, nodata_count, number) in enumerate(replacements):
+        assert number == 8 + 2 * index
+        assert (stored, nodata_count) == ((1, int(index > 0)) if index % 8 < 4 else (0, 2))
+
+    # The releases go round the twelve queue entries more than twice
+    retired = [number for _cycle, number in model.log["retire"]][-rounds:]
+    assert retired == list(range(8)) + [8 + 2 * index for index in range(rounds - 8)]
+    dropped = [number for _cycle, number in model.log["nodata_dropped"]][-rounds:]
+    assert dropped == [9 + 2 * index for index in range(rounds)]
+    pending = [count for _cycle, _number, count in model.log["nodata_accept"]][-(rounds + rounds // 2):]
+    assert pending == ([8] * 4 + [7, 8] * 4) * (rounds // 8)
+
+
+def test_queue_saturation_case_header_says_255():
+    stim = gen_cases.slice_queue_saturation(8, seed=1)
+    model = tkp.run_slice(stim.build(), fit_entries=8)
+    assert tkp.slice_hazards(model) == []
+    drops = gen_cases.SATURATION_DROPS
+    assert drops >= 256
+    assert len(model.log["nodata_dropped"]) == drops
+    assert model.log["lost"] == []
+
+    # Event 0's release leaves seven pending, so the last list event enters. Its number has wrapped.
+    final = (8 + drops) & 0xFF
+    assert headers(model) == ([(1, 0, number) for number in range(4)] + [(0, 1, number) for number in range(4, 8)]
+                              + [(0, 255, final)])
+    assert [number for _cycle, number in model.log["retire"]] == [0]
+    assert model.slots.queue == [] and model.slots.pending() == 8
 
 
 def pending_case(rd_ready_late):
