@@ -4,11 +4,11 @@ Integration notes
 These notes are for the engineer who places ``tkp_top`` in the chip, between the ADC block along
 its north edge and the serializer along its south edge. The formats and registers are in the
 interface document (Spurwing-TKP interface) and the views that come with the level in the hand-off
-document (Hand-off to chip integration). The clock arrivals, the exception counts and the chain
-lengths, the supply drop, flat timing, decap and spares below come from the final database of run
-R27 (commit 830f565). The other figures come
-from run R22's (commit 1b21bd4, the flow of release 1.0.1) unless they name a run, and were not
-measured again on R27: the pins and outline, which the same scripts place from the same ports,
+document (Hand-off to chip integration). The chain lengths, the supply drop, flat timing,
+decap, spares and the excepted endpoints' total below come from the final database of run R28
+(commit 1f5ec9f), and the clock arrivals and the table of exceptions from run R27 (commit 830f565,
+the same top RTL and flow). The other figures come from run R22's (commit 1b21bd4, the flow of
+release 1.0.1) unless they name a run, and were not measured again since: the pins and outline, which the same scripts place from the same ports,
 the scan_en delays, the fill and the antenna diodes. The pins, clocks and
 exceptions were printed by ``flow/scripts/integration_figures.tcl``, and the delays of scan_en by
 ``flow/scripts/scan_enable_delay.tcl``, one corner a session:
@@ -97,12 +97,12 @@ the supply at five taps on every strap, at x = 762.99, 2,288.98, 3,814.96, 5,340
 =====  ===============  =====  ==========================================
 Net    Worst drop       Limit  Where
 =====  ===============  =====  ==========================================
-VDD    0.077%, 0.93 mV  1.0%   hold buffer at (4,943.7, 71.5) um
-VSS    0.075%, 0.90 mV  1.0%   clock buffer at (3,306.5, 400.3) um
+VDD    0.074%, 0.89 mV  1.0%   hold buffer at (3,901.6, 729.9) um
+VSS    0.078%, 0.94 mV  1.0%   clock buffer at (3,306.5, 401.1) um
 =====  ===============  =====  ==========================================
 
-The drop is taken at the workload's 247.6 mW (typical corner), with each slice a load of its own
-run's 52.3 mW (run R27).
+The drop is taken at the workload's 256.3 mW (typical corner), with each slice a load of its own
+run's 53.4 mW (run R28).
 
 The specification's 2% at the peak draw is already divided, 1.0% to the top and 0.6% to each
 slice, so the chip's own grid up to the taps must be budgeted apart. TopMetal2 is the kit's top
@@ -188,7 +188,7 @@ An input budget of 3.3 ns means that the data must be at the pin at most 3.3 ns 
 edge has reached the top's registers, and a minimum of 0 that it must not change before that.
 The flow repairs the command, sample and scan inputs for hold as if their data came 0.25 ns
 sooner, because flat, with the slices' registers in the mean, the reference comes up to 0.175 ns
-earlier. Flat timing across the hierarchy passed in R27 (setup +0.076 ns at the slow corner, hold +0.018 ns at the fast corner). A chip driver weaker than
+earlier. Flat timing across the hierarchy passed in R28 (setup +0.089 ns at the slow corner, hold +0.052 ns at the fast corner). A chip driver weaker than
 sg13g2_buf_2 or a load above 20 fF needs the top's timing checked again with its own values.
 
 Resets
@@ -238,12 +238,12 @@ Scan
 
 Full scan with muxed scan flops in 20 chains. Chains never mix clocks and never end on a
 synchronizer's first stage, and spare flops are in no chain. check-scan shifted through all 20
-chains of the routed top with its slices' netlists in R27.
+chains of the routed top with its slices' netlists in R28.
 
 ==========  ======================  ========  ======================
 Chains      Flops                   Clock     Length (flops)
 ==========  ======================  ========  ======================
-0 to 3      slice 0                 clk       1,642 each
+0 to 3      slice 0                 clk       1,672, 1,672, 1,672, 1,670
 4 to 15     slices 1 to 3           clk       the same, four a slice
 16 to 18    the top's core domain   clk       1,345, 1,345, 1,344
 19          the top's link domain   link_clk  66
@@ -282,10 +282,10 @@ metal fill                       522,553 shapes on Metal1 to TopMetal2 at the to
                                  slices' outlines (each slice holds its own)
 TopMetal2 fill in each slice     8 um bands between the top's straps, about 30% of the slice (R14)
 Activ and GatPoly fill           tiles everywhere outside cells and macros, up to the outline
-decap                            5.43% of the standard-cell area at the top, 5.42% in each slice
-                                 (R27)
-spare cells                      2.42% of the top's instances, every cell within 109.8 um
-                                 of one; 1.64% in each slice, within 104.6 um (R27)
+decap                            5.43% of the standard-cell area at the top, 5.46% in each slice
+                                 (R28)
+spare cells                      2.41% of the top's instances, every cell within 96.1 um
+                                 of one; 1.63% in each slice, within 99.5 um (R28)
 antenna diodes                   a diode beside every SRAM input that logic drives (92 at the top,
                                  102 in each slice), and those of the router's antenna rounds
 ===============================  =================================================================
@@ -338,7 +338,7 @@ link_clk to clk
 total                                                                     146         19,584
 ========================================================================  ==========  ==========
 
-The sign-off command records 19,730 excepted endpoints over both modes for the top (run R27) and none
+The sign-off command records 19,732 excepted endpoints over both modes for the top (run R28) and none
 for the slice, whose SDCs hold only constants. Almost all of the top's come from the shift mode,
 where ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` reaches the reset pin of
 every core register of the top and each slice's ``rst_n``, and ``link_rst_n`` every link register.

@@ -539,3 +539,33 @@ standard-cell area without fill and decap.
      - 0
      - 0; drc 3 of 3, lvs 12 of 12
      - 630,413
+   * - `R28 <r28_pending_rule.rst>`_
+     - tkp_slice
+     - 1f5ec9f
+     - ``make signoff`` of 1f5ec9f from an empty build folder in a fresh clone after the repair of the readout queue's rule (review row F4): SIGNOFF PASS, recorded
+     - +0.113
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 975,973
+   * - `R28 <r28_pending_rule.rst>`_
+     - tkp_top
+     - 1f5ec9f (the same top RTL as 36158db)
+     - the same run: SIGNOFF PASS, recorded; every project check passing
+     - +0.089
+     - 0
+     - +0.057 (fast); flat +0.052 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 12 of 12
+     - 638,781
+   * - `R29 <r28_pending_rule.rst>`_
+     - tkp_slice
+     - 1f5ec9f
+     - ``signoff run --record`` of the slice at 51795c3 (two more slice cases) on a copy of R28's slice: SIGNOFF PASS, the same figures
+     - +0.113
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0; drc 3 of 3, lvs 10 of 10
+     - 975,973

@@ -10,9 +10,9 @@ readout link on its own clock.
 
 ![routed tkp_top](runs/img/tkp_top_routed.png)
 
-The routed and filled top of run R27: four slices in a row, the center strip with the geometry
+The routed and filled top of run R28: four slices in a row, the center strip with the geometry
 table at the north edge and the likelihood table in its middle. The slice's own layout is in
-[R14](runs/r14_slice_tm2_fill.rst).
+the record of [R28](runs/r28_pending_rule.rst).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review table in
@@ -22,24 +22,22 @@ formats and arithmetic in [doc/interface.rst](doc/interface.rst), the review tab
 
 ## Status
 
-The design was laid out again after three repairs of the RTL, with the layer mask now in the top's
-RTL (review rows F1 to F3 and E1). The readout queue keeps an accepted event without data while
-fewer than eight events wait, the header's nodata_count counts its own event and the accepts that
-got no part, and each side of the crossing FIFO clears itself on its own clock edges when the
-other domain is reset. Register 1 holds the layer mask in bits [7:4] as before.
+The design was laid out again after four repairs of the RTL, with the layer mask in the top's RTL
+(review rows F1 to F4 and E1). The four slices count an accepted event as pending from its accept
+until the release of its number, so they agree on which accepts without data get a part, and the
+four headers of a record carry the same nodata_count. Each side of the crossing FIFO clears
+itself on its own clock edges when the other domain is reset. Register 1 holds the layer mask in
+bits [7:4] as before.
 
-**Head: SIGNOFF PASS at both levels, not yet from an empty folder.** Run
-[R26](runs/r26_repairs.rst), `make signoff` of 303b281 in a fresh clone with an empty build folder,
-gave SIGNOFF PASS for the slice. The top failed the electrical check on one buffer (318.7 fF against
-300 fF), and check-flat missed hold at the fast corner by 27 ps at slice 0's reset. A last round on
-the top's routed database (stage `6_7_last`) mends both. Run [R27](runs/r27_last_round.rst),
-`make signoff` of 830f565 on a copy of R26's build, ran that round's stages and everything after
-them, signed off both levels again and ran every project check: SIGNOFF PASS at both levels, and
-check-scan, check-reset, check-layout, check-flat and check-antenna all passing. The figures below
-come from R27 unless they name another run. `make handoff RUN=R27` built every view of both levels,
-and the checklists give 30 of 30 targets met for the slice and 35 of 35 for the top (kept in runs/).
-A single `make signoff` of the head from an empty folder has not run yet, so no release is named for
-it.
+**Head: SIGNOFF PASS at both levels from an empty folder.** Run
+[R28](runs/r28_pending_rule.rst), `make signoff` of 1f5ec9f in a fresh clone with an empty build
+folder, gave SIGNOFF PASS at both levels, and check-scan, check-reset, check-layout, check-flat and
+check-antenna all passed. The later commits add slice cases and change documents only, so the
+flow's inputs and R28's databases are those of the head. Run R29, the slice's sign-off of 51795c3
+on a copy of R28's slice, passed with those cases (mutants 20 of 20 in the control draw); the
+top's sign-off was not run again, as its bench and cases did not change. The figures below come
+from R28 unless they name another run. No release is named for the head: a release run has not
+been made.
 
 Release 1.0.1 stays named as commit 644b890, signed off by run [R24](runs/r24_release.rst) in one
 `make signoff RELEASE=1` from an empty folder, and buildable from its commit. Its RTL has the three
@@ -48,65 +46,76 @@ spare cells, built and signed off in run [R25](runs/r25_layer_mask.rst) and neve
 ECO's stage, patches, checks and sign-off file stay in `eco/`, outside `make signoff` and
 `make ci`, and run at commit 37eae98.
 
-Known weak points, each with its figure from R27:
+Known weak points, each with its figure from R28:
 
-- The slice's setup margin is +0.061 ns, on `rd_ready` to the readout FIFO's count behind the
-  port's 6.0 ns input budget (R22: +0.145 ns on another path).
-- The top's worst load is 299.5 fF against its 300 fF limit, at a likelihood table read register.
-- Flat hold at the fast corner is +0.018 ns. The top's hold at each slice's rst_n pin is held to
+- The slice's size is 47,012 cells against the sign-off command's bar of 48,000 (buffers and
+  ties aside), after the queue entries' dropped counts added 96 flops.
+- The top's setup margin is +0.089 ns, in the group finder, and the slice's +0.113 ns, on a
+  register read, with `rd_ready` to the readout FIFO's count next behind the port's 6.0 ns budget.
+- The top's worst load is 289.6 fF against its 300 fF limit.
+- Flat hold at the fast corner is +0.052 ns. The top's hold at each slice's rst_n pin is held to
   0.2 ns by the last round, since the slice's timing view reads that pin more kindly than flat
   timing does (R26).
 - The crossing FIFO's wait of eight link_clk cycles after a reset barely shows at the FIFO's
   ports: in the unit testbench a copy that waits seven cycles passes, and one with no wait failed
   once in 400 resets.
 - No bench checks `evt_full`, and the model's hazard margins keep every case away from the rules
-  that the RTL's few-cycle latencies decide: a read near a count, an accept without data near a
-  part's start, four replies held near a departure, a core reset 34 to 50 cycles after an event's
-  last sample. Those rules rest on reading the RTL and on scratch cases that were run once.
+  that the RTL's few-cycle latencies decide: a read near a count, four replies held near a
+  departure, a core reset 34 to 50 cycles after an event's last sample. Those rules rest on
+  reading the RTL and on scratch cases that were run once.
+- At the top the model ends records at nominal times, and its releases reach the slices 13 to 21
+  cycles earlier than the RTL's in `queue_agreement`, so top cases with a fixed link order keep an
+  accept without data at the limit of eight pending events 100 cycles away from a release. The
+  release boundary cycle is checked exactly only at the slice (case `queue`). Top cases with
+  random link stalls check that the four headers of a record agree, not which events get a part.
+- A command that writes the slices' `release` register can free a slot or end an event's pending
+  state in some slices only. The interface says that commands should leave it alone, and no case
+  writes it. The saturation of `nodata_count` at 255 is checked at the slice only.
 - The raw resets' crossings and the reset distribution registers in the shift mode are listed
   with reasons, not proved (signoff/tkp_top.toml).
 - Power and drop rest on the typical corner and on the SRAMs' abstract power data, and are
   estimates (doc/handoff.rst).
-- Scan chains changed length: each slice's four chains are 1,642 flops and the top's 1,345, 1,345,
-  1,344 and 66, so the test patterns of release 1.0.1 do not fit.
+- Scan chains changed length: each slice's chains are 1,672, 1,672, 1,672 and 1,670 flops and
+  the top's 1,345, 1,345, 1,344 and 66, so the test patterns of release 1.0.1 do not fit.
 
 RTL freeze was declared at commit 54fff0d. The RTL changed after it at commits 6528dcd (the layer
-mask) and 36158db (the three repairs), and the outlines, pins and floorplan did not.
+mask), 36158db (the three repairs) and 1f5ec9f (the readout queue's pending rule), and the
+outlines, pins and floorplan did not.
 
 | Target | Bound | Measured | Where | State |
 |---|---|---|---|---|
-| Samples a cycle, slice | at least 2.0 | 2.000 | R27, sign-off goals (slice bench, workload) | met |
-| Samples a cycle, top | at least 8.0 | 8.000 | R27, sign-off goals (top bench, workload) | met |
-| Last sample to last tracklet | at most 34 cycles | 31 | R27, sign-off goals (slice bench) | met |
-| Last sample to trigger word | at most 50 cycles | 46 (34 to 48 over the bench's runs) | R27, sign-off goals (top bench) | met |
-| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R27, sign-off goals | met |
-| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R27, sign-off goals | met |
-| Slice size | about 16,000 cells (estimate) | 49,306 cells at synthesis, 46,265 without buffers and ties, at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R27 sign-off size | planned size corrected in the specification |
-| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,693 cells at synthesis, 29,644 without buffers and ties | R27, sign-off size | planned size corrected in the specification |
-| Whole block, placed cells | about 78,000 (estimate) | 270,306: four slices of 57,443 and the top's 40,534 standard cells (decap and fill aside), and 10 SRAMs | R27, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
-| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R27, sign-off slack (port items) | met |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +0.061 ns, hold +0.016 ns (fast); 42 of 42; scan_en in the shift mode +24.35 ns setup | R27, sign-off slack | met |
-| Setup and hold after routing, top | no negative slack | setup +0.111 ns (func, slow), hold +0.047 ns (fast); scan_en timed in the shift mode (setup +0.675 ns) | [R27](runs/r27_last_round.rst), sign-off slack | met |
-| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R27, sign-off electrical | met |
-| Slew, load and fanout, top | Liberty's and the SDC's limits | 19 of 19; the worst load is 299.5 fF against 300 fF | R27, sign-off electrical | met |
-| Slice utilization (specification's definition) | 52% within two points | 52.83% | R27, check-layout | met |
-| Channels between slices | at most 20 um | 20 and 20 | R27, check-layout | met |
-| Antenna, slice | zero | 0 nets by the sign-off command | R27, sign-off antenna | met |
-| Antenna, top | zero | 0 nets by the sign-off command, with the slices' pin gate areas; strict deck: no marker over the limit | R27, sign-off antenna and check-antenna | met |
-| Static IR drop, slice | 0.6% | VDD 0.037% (0.44 mV), VSS 0.030% (0.35 mV) at 52.3 mW | R27, sign-off ir | met |
-| Static IR drop, top | 1.0% | VDD 0.077% (0.93 mV), VSS 0.075% (0.90 mV) at 247.6 mW (the four slices at 52.3 mW each), at the five taps of each TopMetal2 strap; the abstract gives all 37 straps of each net whole as pins | R27, sign-off power and ir | met |
-| Decap | at least 5% of cell area | slice 5.42%, top 5.43% | R27, check-layout | met |
-| Spare cells | 1.5%, none farther than 200 um | slice 1.64%, farthest 104.6 um; top 2.42%, farthest 109.8 um | R27, check-layout | met |
-| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R27, sign-off drc | met |
-| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R27, sign-off drc and lvs | met |
-| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R27, sign-off drc and lvs | met |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12, each with its reason in the specification (Verification, Surviving mutants) | R27, sign-off mutants | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors 2, 21, 23, 25 and 103, each with its reason in the specification (Verification, Surviving mutants) | R27, sign-off mutants | met |
-| Coverage, lines and branches | 90% each | slice 99.9% and 98.1%; top 99.9% and 97.8% | R27, sign-off coverage | met |
-| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (4 chains of 1,642 flops) and the routed top's final netlist with its slices (20 chains) | R27, check-scan | met |
-| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels, with register 1 written, read and read again after a reset of both domains | R27, check-reset | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.076 ns (func, slow), hold +0.018 ns (fast), +0.053 ns (typical), +0.111 ns (slow) in both modes | R27, check-flat | met |
-| Sign-off, both levels | SIGNOFF PASS from an empty folder | SIGNOFF PASS at both levels in R27 (a `make signoff` on R26's build), every project check passing; R26 from an empty folder passed the slice only | [R26](runs/r26_repairs.rst), [R27](runs/r27_last_round.rst) | open: no single run from an empty folder |
+| Samples a cycle, slice | at least 2.0 | 2.000 | R28, sign-off goals (slice bench, workload) | met |
+| Samples a cycle, top | at least 8.0 | 8.000 | R28, sign-off goals (top bench, workload) | met |
+| Last sample to last tracklet | at most 34 cycles | 31 | R28, sign-off goals (slice bench) | met |
+| Last sample to trigger word | at most 50 cycles | 46 (34 to 48 over the bench's runs) | R28, sign-off goals (top bench) | met |
+| Outline, slice | at most 2,233,900 um² (1,632.48 by 1,368.36 um, fixed at RTL freeze) | 2,233,820 um² | R28, sign-off goals | met |
+| Outline, top | at most 11,356,200 um² (7,629.92 by 1,488.36 um, fixed at RTL freeze) | 11,356,068 um² | R28, sign-off goals | met |
+| Slice size | about 16,000 cells (estimate) | 50,203 cells at synthesis, 47,012 without buffers and ties (bar 48,000), at FIT_ENTRIES 8 | [R1](runs/r01_trial_synthesis.rst), R28 sign-off size | planned size corrected in the specification |
+| Top logic size | about 14,000 cells (estimate); sign-off bar 42,000 | 32,693 cells at synthesis, 29,644 without buffers and ties | R28, sign-off size | planned size corrected in the specification |
+| Whole block, placed cells | about 78,000 (estimate) | 272,597: four slices of 57,962 and the top's 40,749 standard cells (decap and fill aside), and 10 SRAMs | R28, check-layout | the requirements' estimate assumed 16,000-cell slices; R1 found 48,954 at synthesis, and the specification's sizes were corrected |
+| Input and output budgets | samples 3.3 ns, command 4.2 ns in; trigger 4.6 ns, link 3.2 ns out | every port within them | R28, sign-off slack (port items) | met |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +0.113 ns, hold +0.043 ns (fast); 42 of 42 | R28, sign-off slack | met |
+| Setup and hold after routing, top | no negative slack | setup +0.089 ns (func, slow), hold +0.057 ns (fast); 39 of 39 | [R28](runs/r28_pending_rule.rst), sign-off slack | met |
+| Slew, load and fanout, slice | Liberty's and the SDC's limits | 19 of 19 | R28, sign-off electrical | met |
+| Slew, load and fanout, top | Liberty's and the SDC's limits | 19 of 19; the worst load is 289.6 fF against 300 fF | R28, sign-off electrical | met |
+| Slice utilization (specification's definition) | 52% within two points | 53.32% | R28, check-layout | met |
+| Channels between slices | at most 20 um | 20 and 20 | R28, check-layout | met |
+| Antenna, slice | zero | 0 nets by the sign-off command | R28, sign-off antenna | met |
+| Antenna, top | zero | 0 nets by the sign-off command, with the slices' pin gate areas; strict deck: no marker over the limit | R28, sign-off antenna and check-antenna | met |
+| Static IR drop, slice | 0.6% | VDD 0.046% (0.55 mV), VSS 0.030% (0.36 mV) at 53.4 mW | R28, sign-off ir | met |
+| Static IR drop, top | 1.0% | VDD 0.074% (0.89 mV), VSS 0.078% (0.94 mV) at 256.3 mW (the four slices at 53.4 mW each), at the five taps of each TopMetal2 strap; the abstract gives all 37 straps of each net whole as pins | R28, sign-off power and ir | met |
+| Decap | at least 5% of cell area | slice 5.46%, top 5.43% | R28, check-layout | met |
+| Spare cells | 1.5%, none farther than 200 um | slice 1.63%, farthest 99.5 um; top 2.41%, farthest 96.1 um | R28, check-layout | met |
+| Metal and front-end fill, density | the kit's density rules | every rule passes at both levels | R28, sign-off drc | met |
+| DRC and LVS, slice | no violation | DRC 3 of 3 (the kit's decks, extra rules included); LVS 10 of 10 | R28, sign-off drc and lvs | met |
+| DRC and LVS, top | no violation | DRC 3 of 3 (main and density decks on the whole chip; the kit's extra rules run in each slice's own sign-off); LVS 12 of 12, each slice vouched for by its own run | R28, sign-off drc and lvs | met |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20; survivors 11 and 12, each with its reason in the specification (Verification, Surviving mutants) | R29, sign-off mutants (R28, at 1f5ec9f: 18 of 20, survivors 94 and 111, caught since 51795c3) | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20; survivors 2, 21, 23, 25 and 103, each with its reason in the specification (Verification, Surviving mutants) | R28, sign-off mutants | met |
+| Coverage, lines and branches | 90% each | slice 100% and 98.4%; top 100% and 98.3% | R29 (slice) and R28 (top), sign-off coverage | met |
+| Scan shift through every chain | every chain | every chain passes: the slice's final netlist (chains of 1,672, 1,672, 1,672 and 1,670 flops) and the routed top's final netlist with its slices (20 chains) | R28, check-scan | met |
+| Four-state reset simulation | no control output unknown | passes on RTL and synthesized netlists of both levels, with register 1 written, read and read again after a reset of both domains | R28, check-reset | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.089 ns (func, slow), hold +0.052 ns (fast) in both modes | R28, check-flat | met |
+| Sign-off, both levels | SIGNOFF PASS from an empty folder | SIGNOFF PASS at both levels in one `make signoff` of 1f5ec9f from an empty folder, every project check passing; the slice again at the head's cases (R29) | [R28](runs/r28_pending_rule.rst) | met |
 
 ## Layout of the repository
 
@@ -136,8 +145,8 @@ make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the readout FIFO's unit testbench on Icarus (`make bench-fifo`), the flow of `tkp_slice` through
-global placement, `signoff run --early` at both levels and the floorplan check. It took 12 minutes
-and 33 seconds on this machine (a fresh clone of f0d33f6 with an empty HOME). `make cases`
+global placement, `signoff run --early` at both levels and the floorplan check. It took 25 minutes
+on this machine (a fresh clone of 51795c3 with an empty HOME, at low priority beside a layout run). `make cases`
 regenerates `tests/cases/` from the model, `make place-tkp_slice` and `make place-tkp_top` run the
 flow through placement (the top is placed on the routed slice, so it needs `make final-tkp_slice
 views-final-tkp_slice` first).
@@ -149,8 +158,8 @@ once both have ended, since its lvs takes the slices from the slice's report. Th
 checks (`check-scan`, `check-reset`, `check-layout`, `check-antenna`, and `check-flat` on its own
 extraction) run beside it, and each keeps its output in `build/check-NAME.log`. Every one of them
 runs even when an earlier one fails, and the target fails if any did. A stage whose inputs have
-the same content as at its last run is not run again. From an empty folder the whole run took 2
-hours and 38 minutes in R26. `make signoff RELEASE=1` runs the
+the same content as at its last run is not run again. From an empty folder the whole run took 3
+hours and 10 minutes in R28, with `.ci/run` beside it for part of the time. `make signoff RELEASE=1` runs the
 sign-off command with `--release` instead, which compares the figures with the committed
 `runs/signoff.csv` and cannot write it, so it follows a recorded run of the same design (the
 count of excepted endpoints must match the record exactly, run R20).
