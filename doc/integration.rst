@@ -4,10 +4,9 @@ Integration notes
 These notes are for the engineer who places ``tkp_top`` in the chip, between the ADC block along
 its north edge and the serializer along its south edge. The formats and registers are in the
 interface document (Spurwing-TKP interface) and the views that come with the level in the hand-off
-document (Hand-off to chip integration). The chain lengths, the supply drop, flat timing,
-decap, spares and the excepted endpoints' total below come from the final database of run R28
-(commit 1f5ec9f), and the clock arrivals and the table of exceptions from run R27 (commit 830f565,
-the same top RTL and flow). The other figures come from run R22's (commit 1b21bd4, the flow of
+document (Hand-off to chip integration). The clock arrivals, the exception counts and the
+chain lengths, the supply drop, flat timing, decap and spares below come from the final database
+of run R28 (commit 1f5ec9f). The other figures come from run R22's (commit 1b21bd4, the flow of
 release 1.0.1) unless they name a run, and were not measured again since: the pins and outline, which the same scripts place from the same ports,
 the scan_en delays, the fill and the antenna diodes. The pins, clocks and
 exceptions were printed by ``flow/scripts/integration_figures.tcl``, and the delays of scan_en by
@@ -148,13 +147,13 @@ its own tree inside (its timing views carry it).
 ======================  ==================  ==================  ==================
 Sinks (min to max, ns)  slow                typical             fast
 ======================  ==================  ==================  ==================
-clk, top registers      1.707 to 4.507      1.129 to 2.893       0.791 to 2.022
-clk, tables             3.498 to 3.871      2.202 to 2.438       1.513 to 1.675
-clk, slices' clk pins   1.557 to 2.276      1.031 to 1.449       0.723 to 0.990
-link_clk, registers     0.613 to 0.698      0.386 to 0.443       0.247 to 0.288
+clk, top registers      1.716 to 4.603      1.130 to 2.925       0.785 to 2.027
+clk, tables             3.595 to 3.978      2.262 to 2.505       1.553 to 1.720
+clk, slices' clk pins   1.560 to 2.307      1.027 to 1.468       0.716 to 1.005
+link_clk, registers     0.614 to 0.701      0.387 to 0.445       0.249 to 0.291
 ======================  ==================  ==================  ==================
 
-The top's own registers spread over 2.8 ns at the slow corner (run R27). The earliest is a reset
+The top's own registers spread over 2.9 ns at the slow corner (run R28). The earliest is a reset
 distribution register in the bus strip, which takes the clock from the branch of its slice, and
 the latest a projection register of the group finder in the center strip. Timing is closed on this tree,
 so the spread asks nothing of the chip beyond the budgets below.
@@ -325,8 +324,8 @@ Exception                                                                 Functi
 clk to link_clk
 ``set_max_delay 40.0 -ignore_clock_latency``, through ``scan_en``,        --          4,046
 link_clk to clk
-``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``     4           3,511
-``set_false_path -hold -from [get_ports rst_n]``                          4           3,511
+``set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]``     4           3,512
+``set_false_path -hold -from [get_ports rst_n]``                          4           3,512
 ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports link_rst_n]``  3           67
 ``set_false_path -hold -from [get_ports link_rst_n]``                     3           67
 ``set_false_path -from [get_ports {scan_in[*]}]``                         20          --
@@ -335,7 +334,7 @@ link_clk to clk
 ``set_max_delay 8.0 -ignore_clock_latency``, link_clk to clk              7           4,053
 ``set_false_path -hold``, clk to link_clk                                 39          105
 ``set_false_path -hold``, link_clk to clk                                 7           4,053
-total                                                                     146         19,584
+total                                                                     146         19,586
 ========================================================================  ==========  ==========
 
 The sign-off command records 19,732 excepted endpoints over both modes for the top (run R28) and none
