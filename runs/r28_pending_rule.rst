@@ -58,7 +58,10 @@ each slice chain to 1,672 flops. The top's last round (stage ``6_7_last``) ran a
 cells are four slices of 57,962 and the top's 40,749 (decap and fill aside).
 
 Not run in R28: the layer-mask ECO in ``eco/`` (it runs at commit 37eae98), and a release run.
-``make handoff RUN=R28`` was run on R28's folder after it; its checklists are kept beside this
-record when they completed (r28_tkp_slice_checklist.md, r28_tkp_top_checklist.md).
+``make handoff RUN=R28 HANDOFF_THREADS=6`` then built the hand-off folders in R28's folder (50
+files for the slice, 44 for the top, 18:48 to 19:45), and their checklists, 30 of 30 targets met
+for the slice and 35 of 35 for the top, are kept beside this record (r28_tkp_slice_checklist.md,
+r28_tkp_top_checklist.md). They name the checkout as 1f5ec9f (modified), since the run had
+written its figures into that clone's runs/signoff.csv.
 
 .. image:: img/tkp_slice_r28.png

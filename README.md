@@ -36,7 +36,8 @@ check-antenna all passed. The later commits add slice cases and change documents
 flow's inputs and R28's databases are those of the head. Run R29, the slice's sign-off of 51795c3
 on a copy of R28's slice, passed with those cases (mutants 20 of 20 in the control draw); the
 top's sign-off was not run again, as its bench and cases did not change. The figures below come
-from R28 unless they name another run. No release is named for the head: a release run has not
+from R28 unless they name another run. `make handoff RUN=R28` built every view of both levels, and
+the checklists give 30 of 30 targets met for the slice and 35 of 35 for the top (kept in runs/). No release is named for the head: a release run has not
 been made.
 
 Release 1.0.1 stays named as commit 644b890, signed off by run [R24](runs/r24_release.rst) in one
