@@ -8,7 +8,7 @@ requirements added rows DR13 to DR16. Reading release 1.0 as an integrator reads
 added rows RR1 to RR3. Rows E1 to E4 are the review of the plan for the layer mask
 (Spurwing-TKP specification, Layer mask), which was first drawn as a metal-only ECO on the spare
 cells of release 1.0.1. E2 to E4 concern that ECO alone, whose stage and checks stay in ``eco/``
-and run at commit 37eae98. Rows F1 to F3 are faults of the RTL found after release 1.0.1.
+and run at commit 37eae98. Rows F1 to F4 are faults of the RTL found after release 1.0.1.
 
 .. list-table::
    :header-rows: 1
