@@ -41,7 +41,7 @@ the checklists give 30 of 30 targets met for the slice and 35 of 35 for the top 
 been made.
 
 Release 1.0.1 stays named as commit 644b890, signed off by run [R24](runs/r24_release.rst) in one
-`make signoff RELEASE=1` from an empty folder, and buildable from its commit. Its RTL has the three
+`make signoff RELEASE=1` from an empty folder, and buildable from its commit. Its RTL has the four
 faults of rows F1 to F4. The layer mask was first made as a metal-only ECO of release 1.0.1 on its
 spare cells, built and signed off in run [R25](runs/r25_layer_mask.rst) and never released. That
 ECO's stage, patches, checks and sign-off file stay in `eco/`, outside `make signoff` and
